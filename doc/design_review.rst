@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had only the requirements
+and the plan. Each finding below is a case worked through the plan that broke it. A
+second review of the plan and the requirements added findings S1 to S4. The plan and
+the Interface document carry every fix marked adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Scale factor -2 (current picture 8, L0 at 7, L1 at 10). A diamond step of +1 in
+       L0 maps to -2 in L1, outside the 19-sample read, and -1/2 would need a second L1
+       phase, so on-trajectory pairs cannot be scored.
+     - high
+     - Adopted. L1 always moves by exactly -d. The scale factor only mirrors the
+       candidates, and the L1 result is the searched vector.
+     - Bench run ``scale`` with -1, -2 and -1/2 against the reference model.
+   * - R2
+     - ``COST_WIDTH`` of 12 needs two cycles per 16-sample row, 38 cycles per pass and
+       about 495 cycles per 16x16 CU, against 350.
+     - high
+     - Adopted. The width stays 16. A cell count off the plan corrects the planned
+       size, and the design is neither padded nor cut.
+     - First synthesis cell count in the run records.
+   * - R3
+     - After six candidate passes the best point can be a neighbour from pass 1 while
+       pass 6's best is worse, so a five-way minimum over pass 6 starts from the wrong
+       point.
+     - medium
+     - Adopted, then replaced by S1: the running best keeps the winning candidate's
+       centre cost and its best point beside it.
+     - Bench run ``ranking`` and the decision-loop unit test.
+   * - R4
+     - Candidate passes run back to back with different phases per window. A phase held
+       per CU filters candidates 2 to 6 wrongly.
+     - medium
+     - Adopted. Each row carries its phase, rotation and start sample as a tag.
+     - Bench run ``phases`` with six distinct phases.
+   * - R5
+     - Both candidate macros at the south-east corner facing west put about 778 nets
+       against 548 usable M6 tracks, and the ``cand_`` pins behind a macro.
+     - high
+     - Adopted. The candidate macros sit on the south edge east of centre, facing each
+       other, and the east edge below the L1 cluster is kept for ``cand_`` and ``mv_``.
+     - Floorplan check and the global-route congestion map.
+   * - R6
+     - The core reset falls just after an edge while a window beat is offered and ready
+       is high. The sender counts the beat at the next edge, but the skid register is
+       already in reset.
+     - high
+     - Adopted. The port handshake flops enter reset one edge before the logic behind
+       them and leave it one edge after, and a beat taken at the first edge is
+       discarded with the work in flight.
+     - Bench run ``reset_core``, sweeping the reset over every cycle of a transfer.
+   * - R7
+     - The register reset falls between the register domain's acknowledge and the
+       core's capture, so the core captures a mixture of old and reset scale factors.
+     - medium
+     - Adopted. The core holds its request three cycles after the capture and repeats
+       the snapshot if the synchronized acknowledge falls.
+     - Bench run ``reset_reg``, sweeping the reset over the snapshot handshake.
+   * - R8
+     - Sign-off asks only for 5% derates and judges clock slew only at the typical
+       corner, so an SDC without the aging derate or a trunk at 75 ps at SS passes.
+       Derates in Liberty copies as well would count twice.
+     - medium
+     - Adopted. Derates live in each mode's SDC only, every SDC sets 60 ps on clock
+       paths, and our own targets script reads both back from the constraints as
+       sign-off reads them.
+     - Targets script on every sign-off run (not yet written).
+   * - R9
+     - A hand-built trunk with the tree builder below it does not balance gated
+       branches, and an ``ICGx1`` driving more than about five flops breaks 60 ps.
+     - medium
+     - Adopted. Few coarse clock gates beside the branch buffers, every gated net
+       listed for the tree builder, gated branches equalized, SRAM clock pins on their
+       own balanced leaf buffers.
+     - Skew and insertion script from the first clock-tree run (not yet run).
+   * - R10
+     - A flat block gives equal costs, so the error surface divides by zero, and a
+       subblock whose last minimum is a neighbour has no costs around that point.
+     - low
+     - Adopted. The offset is zero unless the last pass's minimum is its centre and
+       the denominator is positive.
+     - Bench run ``flat`` with a constant window and a search stopped at its limit.
+   * - R11
+     - Clock insertion to the far L1 macro with an RVT tree, the port driver and the 9%
+       derate is about 367 ps against 350, and the planned branch buffers sit on
+       macros.
+     - medium
+     - Adopted. LVT clock buffers, a budget of about 60, 150 and 100 ps, branch buffers
+       in the clusters' inner channels and one leaf buffer per macro clock pin.
+     - First clock-tree run (not yet run).
+   * - R12
+     - The cycle goals bound figures from the workload run only, so a worst case
+       printed by another run would escape.
+     - medium
+     - Adopted in the limits (``bench_max_ctu_cycles`` and ``bench_max_cu16_cycles``).
+       Only runs without back-pressure print the figures.
+     - Sign-off goals check.
+   * - R13
+     - The size limit of 96,000 cells with the factor of 1.5 lets 144,000 cells pass.
+     - medium
+     - Not adopted. The planned size is an estimate and synthesis settings alone move
+       a count by half, so the limit is a ceiling. Our own count is held against about
+       48,000 in the run records and the README, and the outline fixed at RTL freeze
+       holds the area.
+     - Cell count at every synthesis in the run records.
+   * - R14
+     - Alignment wires were said to cross the macros on M5 to M7, but only M6 runs east
+       to west over them, and about 520 nets per cluster use half of the inner column's
+       M6 tracks.
+     - low
+     - Adopted. M6 is the only crossing layer, and the demand is judged at global
+       route.
+     - Global-route congestion map over the clusters (not yet run).
+   * - R15
+     - The fakeram clock-to-output with the typical-only and the aging derate is about
+       249 ps, not 240.
+     - low
+     - Adopted. The first stage after each macro still has about 880 ps of slack.
+     - Placed timing of the macro output paths.
+   * - S1
+     - Candidate A scores 100 at its centre and 90 at its best neighbour, B 120 and 60.
+       Ranking by SAD makes A the winner, but a six-way minimum over all points starts
+       the search from B's neighbour, and a model written from the same rule agrees.
+     - high
+     - Adopted. Candidates are ranked by centre cost only, and the winner's best point,
+       kept beside its centre cost, starts the search. The cycle count is unchanged.
+     - Bench run ``ranking`` and the decision-loop unit test.
+   * - S2
+     - The core reset asserts within picoseconds of an edge. The synchronizer output
+       falls at once, so synchronous-reset flops sample a changing signal: the inner
+       logic can reset while ``cand_ready`` stays high, or a ready flop can go
+       metastable.
+     - high
+     - Adopted. Two ordinary flops follow each reset synchronizer, and every
+       synchronous reset is taken from behind them. Their delay is in the minimum
+       reset length.
+     - Bench runs ``reset_core`` and ``reset_both``. Zero-delay simulation cannot show
+       metastability, so the structure is held by the sign-off crossing check.
+   * - S3
+     - CUs of one CTU may name different reference pairs, but a window load holds one
+       pair and its beats did not say which, so a CU of another pair would be searched
+       in the wrong pictures without a flag.
+     - high
+     - Adopted. Each window beat carries the pair index, and a CU whose pair differs
+       from the load's leaves unrefined and flagged.
+     - Bench run ``unusable``.
+   * - S4
+     - An intra CTU has no candidate set, so nothing closes its list while its window
+       loads, and every later CTU is searched one window behind.
+     - medium
+     - Adopted. Every window load has exactly one list, and a CTU with no qualifying
+       CU sends one set without a CU and with ``last``, which gives no result.
+     - Bench run ``unusable``.

@@ -1,0 +1,309 @@
+Design plan
+===========
+
+The DMVD block refines the motion of bi-predicted coding units in the video decoder.
+For each CU of 16x16 samples or larger it mirrors up to six merge candidates into the
+second reference, ranks them by bilateral SAD, runs an integer diamond search from the
+winner for each 16x16 unit and then for each 8x8 subblock, and adds a sub-sample offset
+from a parametric error surface. One instance serves one 4K60 stream at 800 MHz. The
+function and the ports are specified in the Interface document. This page is the
+implementation plan: units, pipeline, floorplan and clocking.
+
+The block is one flat level, ``dmvd``, on ASAP7, with the core clock ``clk_core`` at
+800 MHz and the register clock ``clk_reg`` at 200 MHz.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   win_* --> win_write --> 12 window banks --> win_fetch/win_align/interp (x2)
+                                                     |
+   cand_* --> cand_in --> 2 list macros --> cand_unit --> search_ctrl <--> cost_array --> min5
+                                                              |
+   reg_* --> reg_file --> reg_sync (snapshot)                 +--> mv_out --> mv_*
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``dmvd``
+     - top level, SRAM wrappers, clock gates and reset synchronizers
+   * - ``cand_in``
+     - candidate port, skid buffer, writes the filling candidate list
+   * - ``cand_unit``
+     - sequences CTUs, reads each CU, splits it into units, mirrors candidates, checks
+       their use, issues one job for each unit
+   * - ``search_ctrl``
+     - candidate, unit and subblock passes, decisions, sub-sample offset
+   * - ``win_write``
+     - window port, skid buffer, bank and address of each beat
+   * - ``win_fetch``
+     - bank addresses for each pass row of both windows
+   * - ``win_align``
+     - one per window, rotates the six bank outputs into word order and aligns 19 samples
+   * - ``interp``
+     - one per window, bilinear filter at the row's phase, row buffer for the vertical points
+   * - ``cost_array``
+     - five diamond points per row, 16 absolute differences each, adder trees, accumulators
+   * - ``min5``
+     - best of the five pass costs
+   * - ``mv_out``
+     - result queue, vector sums and output skid buffer
+   * - ``reg_file``
+     - register port and scale-factor table in ``clk_reg``
+   * - ``reg_sync``
+     - snapshot of the scale table into ``clk_core``
+
+Wrappers: ``win_bank`` and ``cand_bank`` (SRAMs), ``clock_gate`` (``ICGx1`` with its
+test enable on ``scan_en``), ``sync_bit`` (two-flop synchronizer) and ``reset_sync``
+(reset synchronizer with test bypass and the stages behind it).
+
+Memories
+--------
+
+A 64-bit window word holds six samples in bits 59:0, sample k of the word at bits
+10k+9:10k, and bits 63:60 are zero. Word ``w`` of row ``r`` has the linear index
+``L = 16r + w``, lies in bank ``L mod 6`` at address ``L div 6``. Banks 0 to 5 hold L0
+and banks 6 to 11 hold L1. A write beat covers words 4q to 4q+3 of its row, which lie
+in four different banks. A pass row of 19 samples starting at column x spans at most
+four words from ``w = x div 6``, which also lie in different banks, so one row of each
+window is read in one cycle.
+
+The candidate lists use one ``fakeram7_64x256`` each, one set per word at the set's
+position in its list.
+
+Neither macro family ships a usable simulation model here, so ``fakeram_256x64`` and
+``fakeram7_64x256`` have our own behavioural models in ``rtl/models``. A write stores
+the word (the kit's model ORs it in). A read gives the old word one clock after the
+address. With ``ce_in`` low the output goes to all ones, so a test catches any use of a
+stale read.
+
+Search pipeline
+---------------
+
+A pass reads one row of each window per cycle. A 16x16 pass reads 19 rows of 19 samples
+(one sample and row on each side for the diamond points, one more for the bilinear
+filter). An 8x8 pass reads 11 rows of 11 samples, and the cost array masks lanes 8 to
+15. Passes follow each other without gaps, so each row carries a tag with its phases,
+bank rotation, start sample, pass size and first and last row flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - bank address (``win_fetch``)
+   * - 1
+     - bank read: the macro takes the address
+   * - 2
+     - word rotation (``win_align``)
+   * - 3
+     - sample alignment (``win_align``)
+   * - 4
+     - horizontal filter (``interp``)
+   * - 5
+     - vertical filter, with the two rows before it kept (``interp``)
+   * - 6
+     - absolute differences, 5 x 16 (``cost_array``)
+   * - 7
+     - first adder-tree stage, 16 to 4 (``cost_array``)
+   * - 8
+     - second stage and accumulation (``cost_array``)
+   * - 9
+     - best point (``min5``)
+   * - 10
+     - first bank address of the next pass, selected by the best point (``win_fetch``)
+   * - 11
+     - first read of the next pass
+
+We count the decision loop from the edge at which a macro reads a pass's last row
+(edge 1) to the edge at which it reads the next pass's first row (edge 11), so it is
+10 cycles against the 11 allowed. ``search_ctrl`` and ``win_fetch`` prepare the first
+row of a pass around each of the five points while the costs accumulate, so the best
+point only selects one of them.
+
+Vertical points. The up point pairs L0 row j-1 with L1 row j+1 and the down point the
+reverse, so ``interp`` keeps the last three filtered rows of each window, and the cost
+of block row j is formed when filtered row j+1 arrives.
+
+Internal interfaces
+-------------------
+
+``cand_unit`` to ``search_ctrl``: one job per unit, valid/ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Description
+   * - ``empty``
+     - 1
+     - the CTU has no CU: no result, only its end
+   * - ``last``
+     - 1
+     - last job of the CTU
+   * - ``unrefined``
+     - 1
+     - no usable candidate
+   * - ``cu``
+     - 6
+     - index of the CU's set in the list
+   * - ``unit_x``, ``unit_y``
+     - 2 each
+     - unit position in the CTU, in units of 16
+   * - ``usable``
+     - 6
+     - usable candidates
+   * - ``mv0_x``, ``mv0_y``, ``mv1_x``, ``mv1_y``
+     - 16 each, x6
+     - candidate vectors (mv1 wrapped to 16 bits)
+   * - ``x0``, ``y0``, ``x1``, ``y1``
+     - 7 each, x6
+     - integer window positions of the unit's blocks
+
+``search_ctrl`` to ``mv_out``: a result with valid only, since ``mv_out`` raises
+``res_room`` only while its queue (16 entries) has at least eight free, and
+``search_ctrl`` takes a new job only then. The fields are the winner's four vectors,
+the displacement T (signed, 4 bits each), the offset (signed, 5 bits each), ``sb_x``,
+``sb_y``, ``cu`` and ``unrefined``.
+
+``search_ctrl`` to ``win_write``: ``ctu_done``, one pulse when the last window read of
+a job with ``last`` has been issued, or when an ``empty`` job is taken.
+
+Window banks: ``win_write`` drives the write side (``wr_ce``, ``wr_addr``,
+``wr_data``) and ``win_fetch`` the read side (``rd_ce``, ``rd_addr``) of each bank.
+Both never meet, and the ``win_bank`` wrapper takes the write side when ``wr_ce`` is
+high.
+
+The search units sit in one level, ``search_core``, so that the decision loop can be
+tested on its own. Its ports:
+
+.. code-block:: systemverilog
+
+   module search_core (
+     input  logic clk,
+     input  logic rst,                     // synchronous, active high
+     input  logic scan_en,                 // test enable of its clock gates
+     input  logic job_valid,
+     output logic job_ready,
+     input  dmvd_pkg::job_t job,
+     output logic res_valid,
+     output dmvd_pkg::result_t res,
+     input  logic res_room,
+     output logic ctu_done,
+     output logic [11:0] rd_ce,
+     output logic [11:0][7:0] rd_addr,
+     input  logic [11:0][63:0] rd_data
+   );
+
+The job and result types are in ``dmvd_pkg``.
+
+Cycle budget
+------------
+
+For a 16x16 unit with its window resident, the worst case is six candidate passes of
+19 cycles back to back (114), the winner decision (11), three unit passes of 19 cycles
+each followed by a decision (90), eight subblock passes of 11 cycles with four
+subblocks interleaved so that each decision hides behind the other passes (88 + 11),
+and the offset and output (10). That is 324 cycles against 350. A CTU of sixteen 16x16
+CUs needs its 768 window beats plus 16 x 324 cycles, about 5,950 cycles against 6,400.
+At 800 MHz, 6,400 cycles per CTU is the 4K60 rate: 2,040 CTUs per picture at 60
+pictures per second use 98% of the clock. A larger CU is split into 16x16 units, so
+its cost per sample is the same.
+
+The bench measures both figures at the ports, with no back-pressure and a beat offered
+every cycle. ``ctu_cycles`` runs from the first window beat of a CTU to its last
+result beat. ``cu16_cycles`` runs, for the first CU of a CTU, from the last window beat
+to the CU's last result beat, and for a later CU from the previous CU's last result
+beat to its own.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle at 53% starting utilization, counting the standard cells of
+the synthesized netlist and the macros over the core. The twelve window banks take
+12 x 16.72 x 42.0 = 8,427 um2 and the two list macros 2 x 33.25 x 46.8 = 3,112 um2.
+With about 7,000 um2 of cells that gives a core of about 35,000 um2, or 229 x 153 um.
+The outline is measured from the first synthesis and fixed at RTL freeze.
+
+- The L0 banks form a cluster of three columns and two rows at the north-west corner,
+  and the L1 banks the same at the north-east corner, flush with the north edge. The
+  fakeram pins all lie on one vertical edge on M4, so L0 banks are mirrored (MY) to
+  face east and L1 banks face west (R0). Each column has a pin-access channel of about
+  6 um on its pin side.
+- The macros block M1 to M4. M6 is the only horizontal layer over them, so the outer
+  columns' outputs cross the inner column on M6.
+- ``win_align`` and ``interp`` of each window sit against the inner face of its
+  cluster. ``cost_array``, ``min5`` and ``win_fetch`` sit between the clusters, so the
+  long wires of the loop are the bank outputs and addresses.
+- The window port is in the middle of the north edge, between the clusters.
+- The list macros sit on the south edge east of centre, facing each other (the west one
+  mirrored) across ``cand_in`` and ``cand_unit``, about 20 um apart. The east edge below
+  the L1 cluster takes the ``cand_`` pins (south) and the ``mv_`` pins (north).
+- Clock, reset, test and register pins are at the south-west corner, where the SoC
+  clock spine ends, with ``reg_file`` and ``reg_sync`` beside them.
+
+Rows beside macros keep a tap within 30 um. Signals use M1 to M7 and the supply straps
+M8 and M9.
+
+Clocking
+--------
+
+``clk_core`` enters at the south-west corner. A trunk of placed LVT buffers runs on M6
+and M7 to the centre of the die and splits into branches that end in branch buffers in
+the clusters' inner channels, at the cost array and in the south region. Below the
+branch buffers the tree builder makes the leaf trees, with every gated net listed.
+Each SRAM clock pin (about 25 fF) gets a leaf buffer of its own after tree synthesis,
+balanced to the flop leaves.
+
+The targets are 350 ps of insertion delay and 80 ps of skew over all sinks, macros
+included, at SS with derates and at FF. The far L1 macro is about 380 um of Manhattan
+distance from the clock pin. We budget about 60 ps for the port driver and first wire,
+150 ps for the trunk and 100 ps for the leaf tree. Only the trunk to the centre is
+common to all sinks, and the derates on the rest cost about 25 ps, so about 55 ps is
+left for physical skew. ``clk_reg`` has a short tree near its pin.
+
+Resets
+------
+
+Each reset port drives a two-flop synchronizer of ``DFFASRHQNx1`` cells, whose output
+asserts at once and releases on the second edge. Because that assertion can fall close
+to an edge, it passes two more ordinary flops before any synchronous reset is taken
+from it. The logic takes its reset from the third stage. The port handshake flops take
+theirs from the second and fourth stages together, so they enter reset one edge before
+the logic and leave it one edge after. In test mode a mux in ``reset_sync`` bypasses
+the synchronizer with the reset port.
+
+Power
+-----
+
+Supply straps run on M8 (horizontal) and M9 (vertical) only, and via stacks join them
+to the cell rails and to the macros' M4 supply pins. Static IR drop must stay within
+2% per rail, with 4 mW for each window macro and 2 mW for each list macro added to the
+simulated power, 52 mW for the macros in all.
+
+Test
+----
+
+Full scan with eight chains, seven on ``clk_core`` balanced by length and one on
+``clk_reg``. No chain crosses a clock domain or ends on a synchronizer's first stage.
+Flip-flops are swapped to ``SDFHx*`` after the floorplan and stitched by location after
+global placement. Clock gates are ``ICGx1`` cells in the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``.
+
+Automotive changes
+------------------
+
+The derates are in each mode's SDC and nowhere else: late cell delays +9% (5% OCV and
+4% aging), early cell delays -5%, nets 5% both ways, and 10% more on the fakeram
+macros, whose views are typical only. Every SDC sets 90 ps of maximum transition on the
+design and 60 ps on clock paths. The flow reads build-time copies of the kit Liberty
+with a 90 ps default maximum transition and unchanged delays. Sign-off runs at SS
+0.63 V 100 C and FF with maximum and minimum RC, and at TT for power.
