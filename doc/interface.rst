@@ -409,17 +409,21 @@ reset of one domain alone leaves the other domain's state as it is.
      - the scale factors (to 0xFF00) and an access in progress, which gets no
        ``reg_ack``; the core's work goes on
 
-While ``rst_core_n`` is low, and until the logic behind them runs again, ``cand_ready``
-and ``win_ready`` are low and ``mv_valid`` is low. While ``rst_reg_n`` is low,
-``reg_ack`` is low. A beat accepted at the first edge after ``rst_core_n`` falls is
-discarded with the rest of the work in flight. After release, the sender starts again
-with the first beat of a new window load and a new candidate list, and may offer them
-in the first cycle.
+The ports follow the reset three edges late, because the assertion passes the
+synchronizer and two more stages. ``cand_ready``, ``win_ready`` and ``mv_valid`` are
+low from the third ``clk_core`` edge after ``rst_core_n`` falls until the logic behind
+them runs again, and ``reg_ack`` is low from the third ``clk_reg`` edge after
+``rst_reg_n`` falls. Beats transferred at the first three edges land in logic that is
+still running and are discarded one edge later with the rest of the work in flight. A
+result beat offered then may still be taken, and counts as delivered. After release,
+the sender starts again with the first beat of a new window load and a new candidate
+list, and may offer them in the first cycle. Ready rises once the logic runs.
 
 A register reset during a snapshot never gives the core a mixture of old and reset
-scale factors: the core discards a capture that coincides with the reset and repeats
-the snapshot once the register domain is out of reset, so the CTU uses the reset
-table. A core reset during a snapshot releases the register domain, which then
+scale factors. The core discards a capture that coincides with the table's reset and
+repeats the snapshot once the register domain is out of reset, so the CTU uses either
+the old table, when the capture was complete before the reset took effect, or the
+reset table. A core reset during a snapshot releases the register domain, which then
 completes any access it was holding.
 
 The minimum lengths cover the reset synchronizer, the two stages behind it, and the
