@@ -67,6 +67,7 @@ module dmvd
   logic [11:0] bank_rd_ce;
   logic [11:0][7:0] bank_rd_addr;
   logic [11:0][63:0] bank_rd_data;
+  logic load_start;
   logic load_done;
   logic [2:0] load_pair;
   logic ctu_done;
@@ -200,6 +201,7 @@ module dmvd
     .beat_en(beat_en),
     .word_en(word_en),
     .ctu_done(ctu_done),
+    .load_start(load_start),
     .load_done(load_done),
     .load_pair(load_pair),
     .bank_wr_ce(bank_wr_ce),
@@ -381,6 +383,7 @@ module dmvd
   reg_sync u_reg_sync (
     .clk(clk_core),
     .rst(core_rst),
+    .load_start(load_start),
     .ctu_done(ctu_done),
     .snap_req(snap_req),
     .snap_ack(snap_ack),

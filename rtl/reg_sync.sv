@@ -1,11 +1,12 @@
 // Snapshot of the scale table into clk_core.
-// After reset and after each ctu_done we raise the request, copy the table once the register
+// At the first beat of each window load we raise the request, copy the table once the register
 // domain acknowledges, and keep the request up for three more cycles. If the acknowledge
 // falls in that time the register domain was reset, so the copy is dropped and taken again.
 // The next request waits until the acknowledge of the last one has fallen.
 module reg_sync (
   input  logic clk,
   input  logic rst,
+  input  logic load_start,
   input  logic ctu_done,
   output logic snap_req,
   input  logic snap_ack,
@@ -32,7 +33,7 @@ module reg_sync (
   always_ff @(posedge clk) begin
     if (rst) begin
       snap_req <= 1'b0;
-      pending <= 1'b1;
+      pending <= 1'b0;
       captured <= 1'b0;
       settle <= '0;
       snap_valid <= 1'b0;
@@ -54,9 +55,11 @@ module reg_sync (
       end else if (captured) begin
         settle <= settle + 2'd1;
       end
+      if (load_start) begin
+        pending <= 1'b1;
+      end
       if (ctu_done) begin
         snap_valid <= 1'b0;
-        pending <= 1'b1;
       end
     end
   end

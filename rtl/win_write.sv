@@ -17,6 +17,7 @@ module win_write (
   output logic word_en,
 
   input  logic ctu_done,
+  output logic load_start,
   output logic load_done,
   output logic [2:0] load_pair,
 
@@ -84,10 +85,12 @@ module win_write (
     if (rst) begin
       taken <= '0;
       word_valid <= 1'b0;
+      load_start <= 1'b0;
       load_done <= 1'b0;
     end else begin
       taken <= taken_next;
       word_valid <= beat_valid;
+      load_start <= beat_valid && (taken == '0);
       load_done <= word_valid && (taken == 10'(LOAD_BEATS));
     end
   end
