@@ -102,31 +102,37 @@ bank rotation, start sample, pass size and first and last row flags.
    * - 1
      - bank read: the macro takes the address
    * - 2
-     - word rotation (``win_align``)
+     - capture of the macro outputs, beside each bank (``win_align``)
    * - 3
-     - sample alignment (``win_align``)
+     - word rotation and sample alignment (``win_align``)
    * - 4
-     - horizontal filter (``interp``)
+     - horizontal filter, carry-save (``interp``)
    * - 5
-     - vertical filter, with the two rows before it kept (``interp``)
+     - horizontal filter, final add (``interp``)
    * - 6
-     - absolute differences, 5 x 16 (``cost_array``)
+     - vertical filter, carry-save, with the rows before it kept (``interp``)
    * - 7
-     - first adder-tree stage, 16 to 4 (``cost_array``)
+     - vertical filter result and absolute differences, 5 x 16 (``cost_array``)
    * - 8
-     - second stage and accumulation (``cost_array``)
+     - adder trees, 16 lanes to two rows and a carry count (``cost_array``)
    * - 9
-     - best point (``min5``)
+     - accumulation (``cost_array``)
    * - 10
-     - first bank address of the next pass, selected by the best point (``win_fetch``)
+     - best point (``min5``)
    * - 11
+     - first bank address of the next pass, selected by the best point (``win_fetch``)
+   * - 12
      - first read of the next pass
 
 We count the decision loop from the edge at which a macro reads a pass's last row
-(edge 1) to the edge at which it reads the next pass's first row (edge 11), so it is
-10 cycles against the 11 allowed. ``search_ctrl`` and ``win_fetch`` prepare the first
-row of a pass around each of the five points while the costs accumulate, so the best
-point only selects one of them.
+(edge 1) to the edge at which it reads the next pass's first row (edge 12), so it is
+11 cycles, exactly the limit. The plan had 10. The extra stage is the register right
+after each macro, which keeps the fakeram clock-to-output (about 249 ps with derates)
+away from the rotation logic, and each bilinear filter takes two stages to fit the
+period. ``search_ctrl`` and ``win_fetch`` prepare the first row of a pass around each
+of the five points while the costs accumulate, so the best point only selects one of
+them. The decision-loop unit test in ``tests/loop`` measures every transition that
+waits on a decision.
 
 Vertical points. The up point pairs L0 row j-1 with L1 row j+1 and the down point the
 reverse, so ``interp`` keeps the last three filtered rows of each window, and the cost

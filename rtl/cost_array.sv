@@ -34,8 +34,39 @@ module cost_array (
     compress11 = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
   endfunction
 
+  function automatic logic [27:0] compress14(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    compress14 = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
   function automatic logic [35:0] compress18(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
     compress18 = {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  // sixteen rows to two in six levels of 3:2 compressors
+  function automatic logic [27:0] reduce(input logic [15:0][13:0] rows);
+    logic [10:0][13:0] second;
+    logic [7:0][13:0] third;
+    logic [5:0][13:0] fourth;
+    logic [3:0][13:0] fifth;
+    logic [2:0][13:0] sixth;
+    for (int c = 0; c < 5; c++) begin
+      {second[2*c], second[2*c+1]} = compress14(rows[3*c], rows[3*c+1], rows[3*c+2]);
+    end
+    second[10] = rows[15];
+    for (int c = 0; c < 3; c++) begin
+      {third[2*c], third[2*c+1]} = compress14(second[3*c], second[3*c+1], second[3*c+2]);
+    end
+    third[7:6] = second[10:9];
+    for (int c = 0; c < 2; c++) begin
+      {fourth[2*c], fourth[2*c+1]} = compress14(third[3*c], third[3*c+1], third[3*c+2]);
+    end
+    fourth[5:4] = third[7:6];
+    for (int c = 0; c < 2; c++) begin
+      {fifth[2*c], fifth[2*c+1]} = compress14(fourth[3*c], fourth[3*c+1], fourth[3*c+2]);
+    end
+    {sixth[0], sixth[1]} = compress14(fifth[0], fifth[1], fifth[2]);
+    sixth[2] = fifth[3];
+    reduce = compress14(sixth[0], sixth[1], sixth[2]);
   endfunction
 
   // The filtered value of a carry-save pair is (sum + carry) >> 4. We compress its two high
@@ -57,10 +88,9 @@ module cost_array (
 
   logic [4:0][LANES-1:0][9:0] magnitude;
   logic [4:0][LANES-1:0] carry_in;
-  logic [4:0][3:0][11:0] group;
+  logic [4:0][1:0][13:0] partial;
   logic [4:0][17:0] accumulated;
   logic [2:0] abs_flags;
-  logic abs_size8;
   logic [4:0][4:0] count;
   logic [1:0] group_flags;
   logic [4:0] abs_pass;
@@ -72,7 +102,6 @@ module cost_array (
       magnitude <= '0;
       carry_in <= '0;
       abs_flags <= '0;
-      abs_size8 <= 1'b0;
       abs_pass <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
@@ -83,37 +112,38 @@ module cost_array (
         lane[3] = fresh_distance(fresh_sum[1][i+1], fresh_carry[1][i+1], old[0][i+1]);
         lane[4] = fresh_distance(fresh_sum[0][i+1], fresh_carry[0][i+1], old[1][i+1]);
         for (int p = 0; p < 5; p++) begin
-          magnitude[p][i] <= lane[p][9:0];
-          carry_in[p][i] <= lane[p][10];
+          if (row_size8 && i >= 8) begin
+            magnitude[p][i] <= '0;
+            carry_in[p][i] <= 1'b0;
+          end else begin
+            magnitude[p][i] <= lane[p][9:0];
+            carry_in[p][i] <= lane[p][10];
+          end
         end
       end
       abs_flags <= {row_cost, row_start, row_last};
-      abs_size8 <= row_size8;
       abs_pass <= row_pass;
     end
   end
 
-  // first adder stage, four lanes to a group, lanes 8 to 15 masked for 8x8 passes
+  // first adder stage, sixteen lanes to a sum and a carry row, with the carries counted aside
   always_ff @(posedge clk) begin
     if (rst) begin
-      group <= '0;
+      partial <= '0;
       count <= '0;
       group_flags <= '0;
       group_pass <= '0;
     end else begin
       for (int p = 0; p < 5; p++) begin
+        logic [15:0][13:0] rows;
         logic [4:0] ones;
-        for (int g = 0; g < 4; g++) begin
-          if (abs_size8 && g >= 2) begin
-            group[p][g] <= '0;
-          end else begin
-            group[p][g] <= 12'(magnitude[p][4*g]) + 12'(magnitude[p][4*g+1])
-                         + 12'(magnitude[p][4*g+2]) + 12'(magnitude[p][4*g+3]);
-          end
+        for (int i = 0; i < LANES; i++) begin
+          rows[i] = 14'(magnitude[p][i]);
         end
+        partial[p] <= reduce(rows);
         ones = '0;
         for (int i = 0; i < LANES; i++) begin
-          ones = ones + 5'(carry_in[p][i] && !(abs_size8 && i >= 8));
+          ones = ones + 5'(carry_in[p][i]);
         end
         count[p] <= ones;
       end
@@ -122,20 +152,16 @@ module cost_array (
     end
   end
 
-  // Second stage and accumulation, as a carry-save tree and one add. The sum is cleared while
+  // Second stage and accumulation, two 3:2 levels and one add. The sum is cleared while
   // the row before the first cost row of a pass goes through, after min5 has taken the
   // previous pass's costs, which keeps the clear out of the adder path.
   always_comb begin
     for (int p = 0; p < 5; p++) begin
       logic [35:0] first;
       logic [35:0] second;
-      logic [35:0] third;
-      logic [35:0] fourth;
-      first = compress18(cost[p], 18'(group[p][0]), 18'(group[p][1]));
-      second = compress18(18'(group[p][2]), 18'(group[p][3]), 18'(count[p]));
-      third = compress18(first[35:18], first[17:0], second[35:18]);
-      fourth = compress18(third[35:18], third[17:0], second[17:0]);
-      accumulated[p] = fourth[35:18] + fourth[17:0];
+      first = compress18(cost[p], 18'(partial[p][1]), 18'(partial[p][0]));
+      second = compress18(first[35:18], first[17:0], 18'(count[p]));
+      accumulated[p] = second[35:18] + second[17:0];
     end
   end
 

@@ -594,22 +594,25 @@ module search_ctrl
         end
       end
 
-      // step 0 takes the differences, steps 1 to 4 give a quotient bit each
+      // steps 0 and 1 form |L - R| and L + R - 2C, steps 2 to 5 give a quotient bit each
       if (div_busy) begin
         div_step <= div_step + 3'd1;
         if (div_step == 3'd0) begin
           for (int c = 0; c < 2; c++) begin
-            logic [16:0] difference;
+            div_rem[c] <= 20'(17'(div_minus[c]) - 17'(div_plus[c]));
+            div_den[c] <= 20'(17'(div_minus[c]) + 17'(div_plus[c]));
+          end
+        end else if (div_step == 3'd1) begin
+          for (int c = 0; c < 2; c++) begin
             logic [16:0] magnitude;
             logic [16:0] curve;
-            difference = 17'(div_minus[c]) - 17'(div_plus[c]);
-            magnitude = difference[16] ? 17'(div_plus[c]) - 17'(div_minus[c]) : difference;
-            curve = 17'(div_minus[c]) + 17'(div_plus[c]) - (17'(div_centre) << 1);
-            div_negative[c] <= difference[16];
+            magnitude = div_rem[c][16] ? 17'd0 - div_rem[c][16:0] : div_rem[c][16:0];
+            curve = div_den[c][16:0] - (17'(div_centre) << 1);
+            div_negative[c] <= div_rem[c][16];
             div_rem[c] <= 20'(magnitude) << 3;
             div_den[c] <= 20'(curve) << 3;
           end
-        end else if (div_step == 3'd5) begin
+        end else if (div_step == 3'd6) begin
           div_busy <= 1'b0;
           sub_ready[div_sub] <= 1'b1;
           sub_ox[div_sub] <= div_flat[0] ? 5'd0 : div_negative[0] ? 5'd0 - 5'(div_quo[0]) : 5'(div_quo[0]);
@@ -618,10 +621,10 @@ module search_ctrl
           for (int c = 0; c < 2; c++) begin
             logic [1:0] position;
             logic [20:0] trial;
-            position = 2'(3'd4 - div_step);
+            position = 2'(3'd5 - div_step);
             trial = {1'b0, div_rem[c]} - {1'b0, div_den[c]};
             div_den[c] <= div_den[c] >> 1;
-            if (div_step == 3'd1) begin
+            if (div_step == 3'd2) begin
               div_flat[c] <= div_den[c] == '0;
             end
             if (!trial[20]) begin
