@@ -364,6 +364,16 @@ def flat_case():
     window = case.window(*texture(rng, (-15.0, 9.0), periods=(40.0, 70.0)), pair=1)
     layout = [(x, y, 16, 16) for y in range(2) for x in range(4)]
     case.ctu(window, tiling(rng, layout, 1, (0, 0), reach=20), table)
+
+    # L1 darker than L0 with horizontal L1 phases of 4 to 12, so every point ties, and an L1 sample
+    # read slightly too bright at the right end of a 16x16 row makes the left point win
+    window = case.window(*flat(700, 300), pair=0)
+    sets = []
+    for index, (x, y) in enumerate(((0, 0), (3, 0), (1, 2), (2, 3), (0, 3), (2, 1))):
+        vectors = [(16 * (column - 2) + 4 + (5 * index + 3 * k) % 9, 16 * (1 - index % 3) + k)
+                   for k, column in enumerate(range(6))]
+        sets.append(cu(x, y, 16, 16, vectors, 0))
+    case.ctu(window, close(sets), table)
     return case
 
 
@@ -455,6 +465,16 @@ def regs():
 
     # reads during a load
     case.ctu(windows[1], short_list(1), new)
+
+    # a stream of writes to one pair across a load, alternating between two values
+    stream = [(2, 0xFE00), (2, 0xFF80)]
+    case.writes.extend(stream)
+    first = list(current)
+    first[2] = stream[0][1]
+    second = list(current)
+    second[2] = stream[1][1]
+    ctu = case.ctu(windows[2], short_list(2), case.table(first), alternative=second)
+    assert case.beats(ctu) != case.beats(ctu, alternative=True)
     return case
 
 

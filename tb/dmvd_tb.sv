@@ -303,7 +303,9 @@ module dmvd_tb;
   // result monitor
   int expect_queue [$];
   bit expect_alternative [$];
+  int expect_order [$];
   int monitor_ctu = -1;
+  int monitor_order = 0;
   int monitor_position = 0;
   bit monitor_main_ok = 1'b0;
   bit monitor_alternative_ok = 1'b0;
@@ -311,6 +313,8 @@ module dmvd_tb;
   bit ignore_results = 1'b0;
   int beats_expected = 0;
   int beats_received = 0;
+  int ctus_pushed = 0;
+  int ctus_searched = 0;
   int ctus_checked = 0;
   int ctus_alternative = 0;
   longint beat_cycle [LOG_SIZE];
@@ -327,6 +331,7 @@ module dmvd_tb;
         end else begin
           monitor_ctu = expect_queue.pop_front();
           monitor_alternative_allowed = expect_alternative.pop_front();
+          monitor_order = expect_order.pop_front();
           monitor_position = 0;
           monitor_main_ok = 1'b1;
           monitor_alternative_ok = monitor_alternative_allowed;
@@ -360,6 +365,7 @@ module dmvd_tb;
           if (!monitor_main_ok) begin
             ctus_alternative++;
           end
+          ctus_searched = monitor_order + 1;
           monitor_ctu = -1;
         end
       end
@@ -369,6 +375,7 @@ module dmvd_tb;
   task automatic flush_results();
     expect_queue.delete();
     expect_alternative.delete();
+    expect_order.delete();
     monitor_ctu = -1;
     beats_expected = beats_received;
   endtask
@@ -379,9 +386,43 @@ module dmvd_tb;
     if (ctu_beat_count(ctu) > 0) begin
       expect_queue.push_back(ctu);
       expect_alternative.push_back(alternative);
+      expect_order.push_back(ctus_pushed);
       beats_expected += ctu_beat_count(ctu);
     end
+    ctus_pushed++;
   endtask
+
+  // Candidate port against the lists. A CTU whose last beat has left was searched, and so
+  // were all CTUs before it, so lists_open is never below the number of unsearched lists.
+  // CTUs without beats are only counted once a later CTU completes.
+  int lists_closed = 0;
+  bit cand_watch = 1'b0;
+
+  function automatic int lists_open();
+    return lists_closed - ctus_searched;
+  endfunction
+
+  task automatic list_count_reset();
+    lists_closed = 0;
+    ctus_searched = 0;
+    ctus_pushed = 0;
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || core_hold) begin
+      cand_watch = 1'b0;
+    end else begin
+      if (checks_on && cand_watch && !ignore_results && lists_open() < 2 && cand_ready !== 1'b1) begin
+        fail($sformatf("cand_ready low with %0d lists closed and %0d CTUs searched", lists_closed, ctus_searched));
+      end
+      if (cand_ready === 1'b1) begin
+        cand_watch = 1'b1;
+      end
+      if (cand_valid && cand_ready === 1'b1 && cand_data[206]) begin
+        lists_closed++;
+      end
+    end
+  end
 
   // port protocol checks
   bit checks_on = 1'b0;
@@ -397,6 +438,7 @@ module dmvd_tb;
   logic last_cand_ready = 1'b0;
   logic [255:0] last_cand_data = '0;
   logic last_reg_ack = 1'b0;
+  bit reg_abandon = 1'b0;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -453,7 +495,7 @@ module dmvd_tb;
       if (rst_reg_n && $isunknown(reg_ack)) begin
         fail("unknown value on reg_ack");
       end
-      if (reg_ack === 1'b1 && !reg_req && reg_reset_edges == 0) begin
+      if (reg_ack === 1'b1 && !reg_req && reg_reset_edges == 0 && !reg_abandon) begin
         fail("reg_ack without a request");
       end
       if (reg_ack === 1'b1 && last_reg_ack) begin
@@ -626,6 +668,7 @@ module dmvd_tb;
     repeat (edges - 1) @(posedge clk_core);
     @(negedge clk_core);
     flush_results();
+    list_count_reset();
     core_hold = 1'b0;
   endtask
 
@@ -801,6 +844,77 @@ module dmvd_tb;
     for (int address = 0; address < 16; address++) begin
       reg_check(4'(address));
     end
+
+    // write stream across a load
+    stream_across_load(10, 7);
+  endtask
+
+  // Writes alternate between write_lines[first] and [first + 1] from before the load until it
+  // is complete. The snapshot must hold back one acknowledge, and the CTU must use the value of
+  // the last write acknowledged before that.
+  bit stream_stop = 1'b0;
+  bit stream_running = 1'b0;
+
+  task automatic stream_across_load(int ctu, int first);
+    int loads;
+    int alternatives;
+    int shortest;
+    int held;
+    bit expect_second;
+    logic [39:0] line;
+
+    loads = loads_done;
+    alternatives = ctus_alternative;
+    stream_stop = 1'b0;
+    stream_running = 1'b1;
+    @(posedge clk_reg);
+    ack_log.delete();
+    fork
+      begin
+        for (int i = 0; !stream_stop; i++) begin
+          logic [39:0] write;
+          write = write_lines[first + i % 2];
+          reg_write(write[35:32], {16'h0, write[15:0]});
+        end
+        stream_running = 1'b0;
+      end
+    join_none
+    while (ack_log.size() < 2) begin
+      @(posedge clk_reg);
+    end
+    @(posedge clk_core);
+    push_ctu(ctu, 1'b1);
+    wait_loads(loads + 1, LOAD_BEATS, 20000);
+    wait_cycles(40);
+    stream_stop = 1'b1;
+    wait (!stream_running);
+    wait_idle(20000);
+
+    // find the held acknowledge
+    shortest = 1000;
+    for (int i = 1; i < ack_log.size(); i++) begin
+      if (int'(ack_log[i] - ack_log[i - 1]) < shortest) begin
+        shortest = int'(ack_log[i] - ack_log[i - 1]);
+      end
+    end
+    held = -1;
+    for (int i = 1; i < ack_log.size() && held < 0; i++) begin
+      if (int'(ack_log[i] - ack_log[i - 1]) > shortest) begin
+        held = i;
+      end
+    end
+    if (held < 0) begin
+      fail($sformatf("%0d writes streamed across a load, none held back by the snapshot", ack_log.size()));
+      return;
+    end
+    expect_second = (held - 1) % 2 == 1;
+    line = write_lines[first + (held - 1) % 2];
+    $display("write stream: %0d writes, write %0d held for %0d clk_reg cycles, CTU on %h", ack_log.size(), held,
+             int'(ack_log[held] - ack_log[held - 1]), line[15:0]);
+    if ((ctus_alternative != alternatives) != expect_second) begin
+      fail($sformatf("CTU %0d did not use SCALE[%0d] = %h, the last write acknowledged before the snapshot",
+                     ctu, int'(line[35:32]), line[15:0]));
+    end
   endtask
 
   task automatic test_reset_core();
@@ -943,6 +1057,47 @@ module dmvd_tb;
       end
       reg_reset_pulse(0.4, 4);
     join
+    for (int address = 0; address < 16; address++) begin
+      reg_check(4'(address));
+    end
+
+    // A write is requested through a register reset and dropped a growing number of edges after
+    // release. It may be answered until one edge after the drop, and takes effect only if it is.
+    for (int hold = 0; hold < 10; hold++) begin
+      logic [15:0] value;
+      bit acked;
+      value = 16'h1234 + 16'(hold);
+      @(posedge clk_reg);
+      #(DRIVE_NS);
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = 4'd6;
+      reg_wdata = {16'h0, value};
+      #(0.4);
+      rst_reg_n = 1'b0;
+      repeat (8) @(posedge clk_reg);
+      #(DRIVE_NS);
+      rst_reg_n = 1'b1;
+      shadow_reset();
+      acked = 1'b0;
+      reg_abandon = 1'b1;
+      for (int edge_count = 0; edge_count < hold + 3; edge_count++) begin
+        @(posedge clk_reg);
+        if (reg_ack === 1'b1) begin
+          acked = 1'b1;
+        end
+        if (edge_count == hold) begin
+          #(DRIVE_NS);
+          reg_req = 1'b0;
+        end
+      end
+      #(DRIVE_NS);
+      reg_abandon = 1'b0;
+      if (acked) begin
+        shadow[6] = value;
+      end
+      reg_check(4'd6);
+    end
     for (int address = 0; address < 16; address++) begin
       reg_check(4'(address));
     end
