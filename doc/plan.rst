@@ -236,8 +236,13 @@ Floorplan
 The die is a 3:2 rectangle at 53% starting utilization, counting the standard cells of
 the synthesized netlist and the macros over the core. The twelve window banks take
 12 x 16.72 x 42.0 = 8,427 um2 and the two list macros 2 x 33.25 x 46.8 = 3,112 um2.
-With about 7,000 um2 of cells that gives a core of about 35,000 um2, or 229 x 153 um.
-The outline is measured from the first synthesis and fixed at RTL freeze.
+The first synthesis of the full RTL gave 74,721 cells with about 10,030 um2 of cell
+area, well above the 48,000 cells and 7,000 um2 first estimated, mostly in the two
+interpolators (14,066 cells each), the cost array (14,501) and the search control
+(11,347). The planned size is corrected to about 75,000 cells.
+With 21,570 um2 of cells and macros at 53%, the core is 40,780 um2, which the
+floorplan script sets as 248.40 x 164.16 um inside a die of 252.72 x 168.48 um. The
+outline is fixed at RTL freeze.
 
 - The L0 banks form a cluster of three columns and two rows at the north-west corner,
   and the L1 banks the same at the north-east corner, flush with the north edge. The

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at SS 0.63 V 100 C in mode ``func`` with the
+SDC's derates and uncertainty, with ideal clocks and placement parasitics, so it is an
+estimate until the clock tree is built. Cell counts include the repair buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area
+   * - P1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 74,721
+     - 9,784 um2
+   * - P2
+     - detailed placement
+     - +244.5 ps
+     - 0
+     - -8.9 ps
+     - not routed
+     - not routed
+     - 85,090
+     - 11,532 um2
+
+P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
+first placement at 800 MHz on the same RTL, with the synthesis settings of the
+committed flow (74,313 cells before placement).
+
+.. toctree::
+
+   p1_first_synthesis
+   p2_first_placement
