@@ -1,0 +1,46 @@
+# Functional mode
+set core_period 1250
+set reg_period 5000
+source [file join [file dirname [info script]] common.sdc]
+
+# Test controls
+# Functional operation holds test mode low, which selects the synchronized resets.
+set_case_analysis 0 [get_ports test_mode]
+# Scan stays idle in functional operation, and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside [at_mean_arrival clk_reg]
+
+# Candidate port
+set_input_delay {*}$core_outside -max 500 [get_ports {cand_valid cand_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {cand_valid cand_data[*]}]
+set_output_delay {*}$core_outside -max 500 [get_ports cand_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports cand_ready]
+
+# Window port
+set_input_delay {*}$core_outside -max 650 [get_ports {win_valid win_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {win_valid win_data[*]}]
+set_output_delay {*}$core_outside -max 650 [get_ports win_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports win_ready]
+
+# Result port
+set_input_delay {*}$core_outside -max 560 [get_ports mv_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports mv_ready]
+set_output_delay {*}$core_outside -max 560 [get_ports {mv_valid mv_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {mv_valid mv_data[*]}]
+
+# Register port
+set_input_delay {*}$reg_outside -max 2000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_outside -max 2000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan outputs
+# Once stitched, each chain's last flop also drives its scan output in this mode, so the tester's budget keeps the port timed.
+set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$reg_outside -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[7]}]

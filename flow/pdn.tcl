@@ -1,0 +1,115 @@
+# Power grid of dmvd
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count $threads
+read_db $build/3_scan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Straps on M8 and M9 only, so that M1 to M7 stay free for signals. Rails reach M9 through via stacks.
+# The M8 straps come afterwards, because pdngen takes M8 for the layer that the rails must reach.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
+  -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
+
+# Row segments that no M9 pair crosses, in the bank channels and beside the candidate banks, get a pair of their own.
+proc crossed {left right} {
+  global core_left core_right strap_pitch strap_offset strap_width
+  foreach shift [list 0 [expr {$strap_pitch / 2.0}]] {
+    set found 0
+    for {set x [expr {$core_left + $strap_offset + $shift}]} {$x < $core_right} {set x [expr {$x + $strap_pitch}]} {
+      if {$x >= $left && $x + $strap_width <= $right} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  if {![crossed $left $right]} {
+    lappend segments [list $left $right]
+  }
+}
+foreach segment [lsort -unique $segments] {
+  lassign $segment left right
+  set pair [expr {2 * $channel_strap_width + $channel_strap_spacing}]
+  if {$right - $left < $pair} {
+    fail "row segment $left to $right is too narrow for a strap pair"
+  }
+  add_pdn_stripe -grid core -layer M9 -width $channel_strap_width -spacing $channel_strap_spacing \
+    -pitch [expr {2 * $pair}] -offset [expr {($left + $right - $pair) / 2.0 - $core_left}] -number_of_straps 1
+  puts [format "channel straps: %.3f to %.3f um" $left $right]
+}
+
+# Default via arrays break the cut spacing from V6 up, so every stack gets a wider cut pitch.
+add_pdn_connect -grid core -layers [list $rail_layer M9] -cut_pitch $cut_pitch
+
+# Macro grid
+# The SRAM supply stripes are horizontal on M4, so they are joined straight to the M9 straps.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch
+
+pdngen
+
+# M8 straps
+# Each strap lies on a rail of its own net and is narrow enough to clear the stacks on the neighbouring rails of the
+# other net. VDD rails lie on odd row edges when the first row is R0, and the two nets are an odd number of rows apart.
+set tech [ord::get_db_tech]
+set row_height 0.27
+set first_row [lindex [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]] 0 1]
+set vdd_edge [expr {2 * round($m8_strap_offset / (2 * $row_height)) + ([$first_row getOrient] eq "R0" ? 1 : 0)}]
+set vss_edge [expr {$vdd_edge + round($strap_pitch / 2.0 / $row_height) + 1}]
+set half [expr {round($m8_strap_width / 2.0 * $dbu)}]
+foreach net_name {VDD VSS} edge [list $vdd_edge $vss_edge] {
+  set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  for {set y [expr {[$core yMin] + round($edge * $row_height * $dbu)}]} {$y < [$core yMax]} {incr y [expr {round($strap_pitch * $dbu)}]} {
+    odb::dbSBox_create $wire [$tech findLayer M8] [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+  }
+}
+pdngen -reset
+define_pdn_grid -name upper -existing
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $cut_pitch
+pdngen
+
+# Supply checks
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  fail "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
+}
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fail "$net grid: $message"
+  }
+}
+
+save_stage 4_pdn
