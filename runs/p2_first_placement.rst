@@ -22,5 +22,9 @@ wire. Clock-crossing paths (snapshot request, acknowledge and table) have over 9
 left of their 1.25 ns bound. Hold at -8.9 ps with ideal clocks is not meaningful yet
 and is repaired after the clock tree.
 
+The floorplan check passes on this database. On a copy with one L0 bank turned from MY
+to R0 it reports five misses (orientation, cluster shape, channels, an overlap and rows
+under the macro) and exits 1.
+
 Not checked in this run: the clock tree, scan stitching, routing and congestion, and
 every sign-off check that needs a routed database.

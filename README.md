@@ -9,7 +9,7 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Placed dmvd](runs/place.png)
 
-The picture is the detailed placement of run P2 (see runs/index.rst): window banks at
+The picture is the detailed placement of run P2 in the Runs table: window banks at
 the north corners, candidate lists on the south edge, the search datapath between them.
 
 **Status: not signed off.** The block is placed, not yet routed. Clock trees, scan
@@ -17,7 +17,7 @@ stitching, routing, GDS and the full sign-off run are still open.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless a row says otherwise. Timing before
+Figures come from commit `ec9066a` unless a row says otherwise. Timing before
 the clock tree is with ideal clocks and placement parasitics, so it is an estimate.
 
 | Target | Limit | Result | Run | State |
