@@ -240,8 +240,9 @@ The first synthesis of the full RTL gave 74,721 cells with about 10,030 um2 of c
 area, well above the 48,000 cells and 7,000 um2 first estimated, mostly in the two
 interpolators (14,066 cells each), the cost array (14,501) and the search control
 (11,347). The planned size is corrected to about 75,000 cells.
-With 21,570 um2 of cells and macros at 53%, the core is 40,780 um2, which the
-floorplan script sets as 248.40 x 164.16 um inside a die of 252.72 x 168.48 um. The
+The floorplan script takes the cell area of the current netlist (9,961 um2) with the
+macros at 53%, which gives a core of 247.59 x 163.62 um inside a die of
+251.91 x 167.94 um. The
 outline is fixed at RTL freeze.
 
 - The L0 banks form a cluster of three columns and two rows at the north-west corner,

@@ -35,10 +35,22 @@ estimate until the clock tree is built. Cell counts include the repair buffers.
      - not routed
      - 85,090
      - 11,532 um2
+   * - P3
+     - detailed placement
+     - +251.7 ps
+     - 0
+     - +10.2 ps
+     - not routed
+     - not routed
+     - 86,597
+     - 11,677 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
-committed flow (74,313 cells before placement).
+flow of that time (74,313 cells before placement). P3 is the committed flow: synthesis
+keeps port registers in place (``-nordff``), every port gets a buffer, and the scan
+inputs stay free until design repair, which cleared the slew misses; its picture is
+``place.png``.
 
 .. toctree::
 

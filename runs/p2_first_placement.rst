@@ -3,7 +3,7 @@ P2: first placement at 800 MHz
 
 The floorplan follows the plan: window banks in two 3x2 clusters flush with the north
 edge (L0 mirrored to face east, L1 facing west), candidate lists on the south edge east
-of centre facing each other, pins by side. The picture is ``place.png``.
+of centre facing each other, pins by side.
 
 Global placement was timing driven at the SDC's period, followed by design repair and
 detailed placement. Repair found 2,597 slew violations against the 90 ps limit on the

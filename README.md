@@ -9,7 +9,7 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Placed dmvd](runs/place.png)
 
-The picture is the detailed placement of run P2 in the Runs table: window banks at
+The picture is the detailed placement of run P3 in the Runs table: window banks at
 the north corners, candidate lists on the south edge, the search datapath between them.
 
 **Status: not signed off.** The block is placed, not yet routed. Clock trees, scan
@@ -22,14 +22,14 @@ the clock tree is with ideal clocks and placement parasitics, so it is an estima
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns, WNS >= 0 | placed WNS +244.5 ps, TNS 0 | P2 | estimate |
-| Register clock | 5.0 ns | met within the same report | P2 | estimate |
+| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns, WNS >= 0 | placed WNS +251.7 ps, TNS 0 | P3 | estimate |
+| Register clock | 5.0 ns | met within the same report | P3 | estimate |
 | 16x16 CU with the window resident | 350 cycles | 348 | bench `test=workload` | met |
 | Worst-case 64x64 CTU, window load included | 6,400 cycles | 5,607 | bench `test=workload` | met |
 | Decision loop, last row read to next pass's first read | 11 cycles | 11 | `tests/loop/run.sh` | met |
-| Outline | 3:2 at 53% | die 252.72 x 168.48 um, core 248.40 x 164.16 um, 52.9% | P2 floorplan | met |
-| SLVT share | 28% of cells | 12.1% at synthesis | P2 synthesis | open (final netlist) |
-| Planned size | about 48,000 cells | 74,721 at first synthesis, 85,090 placed | P2 | corrected in the plan |
+| Outline | 3:2 at 53% | die 251.91 x 167.94 um, core 247.59 x 163.62 um, 53.1% | P3 floorplan | met |
+| SLVT share | 28% of cells | 12.1% at synthesis | P3 synthesis | open (final netlist) |
+| Planned size | about 48,000 cells | 74,721 at first synthesis (P1), 74,313 now, 86,597 placed | P3 | corrected in the plan |
 | Bench, coverage, mutants | sign-off bars | pass, 1 surviving mutant (see below) | `signoff --only lock,design,bench,coverage,mutants` | met |
 | Max transition 90 ps data, 60 ps clock | SDC | set in every mode | | open (sign-off) |
 | Skew 80 ps, insertion 350 ps, trunks on M6-M7 | | no clock tree yet | | open |
@@ -49,7 +49,6 @@ the clock tree is with ideal clocks and placement parasitics, so it is an estima
   can catch it, and the sign-off proof did not decide it in its time.
 - The synchronizer `sync_bit` has its reset gate in front of the first stage, which
   the sign-off crossing check may not accept. Not yet judged.
-- Hold is not repaired before the clock tree (-8.9 ps with ideal clocks).
 
 ## Using it
 
