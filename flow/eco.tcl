@@ -114,7 +114,11 @@ dict for {name mean} $means {
 puts "clock balance buffers: $delay_count"
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5
+
+# Hold margin
+# Flat timing at the chip level reads hold inside a block a few ps worse than the block alone, so the block keeps
+# 10 ps at FF, as the earlier stages do.
+repair_timing -hold -hold_margin 10
 
 set unchanged {}
 foreach inst [$block getInsts] {
