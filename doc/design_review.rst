@@ -179,7 +179,7 @@ carry every fix marked adopted.
      - The flow already balanced the clock gates with buffers ahead of each gate's
        clock pin; the plan text left them out. The Clocking section now names them.
      - Run P7: all eleven roots within 18 ps of the target after the tree stage. The
-       release run's own skew check: 62.2 ps at SS.
+       release 1.0 run's own skew check: 62.2 ps at SS, release 1.1: 62.7 ps.
    * - C2
      - Legs under 90 um hang on the trunk's end buffer at full length, about 585 um
        of wire on one ``BUFx24`` with eleven roots, against the 90 um rule of one

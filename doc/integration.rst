@@ -9,8 +9,8 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release run (release 1.0, record ``runs/r1_release.rst``). Runs P6 and
-P7 are earlier passes, kept for comparison.
+database of the release 1.1 run (record ``runs/r2_release.rst``). Runs P6, P7 and
+release 1.0 (R1) are earlier passes, kept for comparison, and R2 is release 1.1.
 
 Views
 -----
@@ -66,30 +66,39 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ============  ======  =======  ===============  =============  ===========
 ``clk_core``  SS      P6       324.4 ps         271.8 ps       390.9 ps
 ``clk_core``  SS      P7       258.7 ps         219.4 ps       319.6 ps
-``clk_core``  SS      release  263.7 ps         228.5 ps       307.7 ps
+``clk_core``  SS      R1       263.7 ps         228.5 ps       307.7 ps
+``clk_core``  SS      R2       263.8 ps         228.1 ps       307.8 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
-``clk_core``  FF      release  179.3 ps         156.2 ps       209.6 ps
+``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
+``clk_core``  FF      R2       179.4 ps         156.1 ps       209.7 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
-``clk_reg``   SS      release  67.9 ps          54.5 ps        80.1 ps
+``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
+``clk_reg``   SS      R2       68.1 ps          54.6 ps        80.3 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
-``clk_reg``   FF      release  44.8 ps          33.8 ps        53.6 ps
+``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
+``clk_reg``   FF      R2       44.9 ps          33.9 ps        53.7 ps
 ============  ======  =======  ===============  =============  ===========
 
-The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7) and 10.5 ps
-(release run) of the mean at SS, against a limit of 62.5 ps. The latest ``clk_core``
-sink of the release run is the clock pin of window bank 9, and the earliest that of
+The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1)
+and 9.9 ps (R2) of the mean at SS, against a limit of 62.5 ps. The latest ``clk_core``
+sink of both release runs is the clock pin of window bank 9, and the earliest that of
 bank 1.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of the release run give 230.7 to 273.0 ps at SS and 159.9 to
-189.1 ps at FF for a rising ``clk_core``, and 45.2 to 61.0 ps and 30.1 to 44.1 ps for
+The committed models of release 1.1 give 230.3 to 273.2 ps at SS and 159.8 to
+189.2 ps at FF for a rising ``clk_core``, and 45.1 to 61.0 ps and 30.1 to 44.1 ps for
 ``clk_reg``. The spine must be balanced against the views that are integrated, since
 each run's tree differs (run P6's models gave 275.6 to 348.7 ps at SS). The clock pins
-load 3.18 fF (``clk_core``) and 4.24 fF (``clk_reg``) in the SS model.
+load 3.18 fF (``clk_core``) and 4.32 fF (``clk_reg``) in the SS model.
+
+The smallest hold margin inside the block is +4.4 ps at FF (R2), on scan shift paths
+between neighbouring flops. Flat timing of the SoC can read hold inside a block a few ps
+worse than the block's own sign-off, so a chip-level hold miss of that size inside
+``dmvd`` should be read against this figure first.
 
 Ports
 -----
@@ -103,7 +112,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of the release run (equal to run P6's):
+Pin sides and port budgets, abstract of release 1.1 (equal to run P6's):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -126,7 +135,7 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of the release run has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
+y = 2.1 to 165.8 um. The abstract of release 1.1 has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
 Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
 shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
@@ -142,13 +151,14 @@ Run  ``VDD`` drop  ``VSS`` drop  Workload power
 P6   1.46%         1.61%         108.7 mW
 P7   1.80%         1.81%         109.4 mW
 R1   1.81%         1.66%         109.3 mW
+R2   1.81%         1.65%         109.4 mW
 ===  ============  ============  ===============
 
-R1 is the release run.
+R1 and R2 are the release 1.0 and 1.1 runs.
 
 The drop of the SoC grid down to the straps adds to these figures. If the SoC holds the
-whole path to 2%, its own grid may drop about 0.19% on ``VDD`` and 0.34% on ``VSS`` at
-the block with the release layout.
+whole path to 2%, its own grid may drop about 0.19% on ``VDD`` and 0.35% on ``VSS`` at
+the block with the release 1.1 layout.
 
 Resets
 ------
@@ -181,7 +191,7 @@ Chains  Clock         Flops each  At ``scan_out``
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
-through all eight chains of the final netlists of runs P6, P7 and the release run with
+through all eight chains of the final netlists of runs P6, P7 and both release runs with
 these lengths and
 polarities. The four flops of the reset synchronizers are not in any chain.
 
@@ -194,7 +204,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7 and release), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1 and R2), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -220,8 +230,8 @@ Automotive changes by script
        SRAM cells 1.19 and 0.85, 90 ps maximum transition on the design and 60 ps on
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
-       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7 and the
-       release run).
+       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1 and
+       R2).
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
    * - ``flow/groute.tcl``, ``set_routing_layers -clock M6-M7``, repeated in
@@ -230,33 +240,31 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. The release run fails it with 1.28 um on M5 (run P6 with
-       1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um on M5).
-   * - ``flow/groute.tcl``, M5 blockage under the trunk
+       upper tree levels. R2 passes it with 0.00 um outside M6 and M7 (R1 failed it with
+       1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
+       on M5).
+   * - ``flow/groute.tcl`` and ``flow/eco.tcl``, M5 blockage under the trunk
      - Blocks M5 under the trunk's M6 guides, apart from 1.5 um around its pins, and
-       routes again.
+       routes again. The post-route stage does the same for every trunk leg that it
+       routes anew.
      - ``trunk_layers``: together with the ``VIA56`` stack pads of ``flow/pdn.tcl`` it
-       took the trunk from 6.54 um off M6-M7 (run P7) to 1.28 um on M5 (release run).
+       took the trunk from 6.54 um off M6-M7 (run P7) to 1.28 um on M5 (R1), and with
+       the post-route blockage to 0.00 um (R2).
 
 Open
 ----
 
-The block is not signed off. The release run gave SIGNOFF FAIL in ``make signoff`` (27
-checks passed), because the committed views were still run P6's (``rebuilt``) and one
-fault cannot be planted while the trunk check fails (``faults``), with ``drc`` open.
-``signoff run --release`` on the same build, with the run's views committed, gave
-SIGNOFF FAIL with 29 checks passed and only ``drc`` and ``faults`` failed, on the items
-that ``signoff/pending`` lists.
+The block is not signed off. ``signoff run --release`` on the release 1.1 build, with
+the run's views committed, gave SIGNOFF FAIL with 30 checks passed and only ``drc``
+failed, on the two rules that ``signoff/pending`` lists as faults of the sign-off
+command. Every own check passed in that run.
 
-- DRC: 66 markers of M4.S.2 and 6 of M4.W.5 in the release run, on 89 of the 442
+- DRC: 66 markers of M4.S.2 and 6 of M4.W.5 in both release runs, on 89 of the 442
   windows. Every one lies between shapes of a ``fakeram_256x64`` abstract alone (a
   signal pin 24 nm from the end of the macro's own supply stripe, or an unconnected
   24 nm output pin), so ``signoff/pending`` lists both as faults of the sign-off command.
   ``make check-macro-pins`` stands in, over every pin of the 14 macros, and passed.
-- The trunk leaves M6 and M7 for 1.28 um on M5 (release run). A later post-route stage
-  (commit ``89a4933``) removed it on a copy of the release routing, but no full run has
-  used it yet.
-- Hold is +1.6 ps at FF (release run), the smallest margin of the block.
+- Hold is +4.4 ps at FF (R2), the smallest margin of the block.
 - IR drop is 1.81% on ``VDD`` against 2%, which leaves the SoC grid little.
 - Sign-off counts mutant 94 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.

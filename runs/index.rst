@@ -82,7 +82,7 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 84 markers
      - 89,153
      - 12,325 um2
-   * - Release
+   * - Release 1.0
      - GDS, views and full sign-off
      - +193.6 ps
      - 0
@@ -91,6 +91,15 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 72 markers
      - 89,129
      - 12,321 um2
+   * - Release 1.1
+     - GDS, views and full sign-off
+     - +191.8 ps
+     - 0
+     - +4.4 ps
+     - 0
+     - 72 markers
+     - 89,697
+     - 12,363 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -100,7 +109,9 @@ inputs stay free until design repair, which cleared the slew misses; its picture
 ``place.png``. P4 is the first full pass to GDS with sign-off in every mode (record
 below). P5 is the second pass (record below), with the fixes that P4's failures called
 for, P6 is P5 with supply stacks of four cuts, P7 is P6 with a faster clock tree, and the
-release run is the clean build of release 1.0 (records below). ``final.png`` and ``congestion.png`` are the pictures of the release run, and
+release runs are the clean builds of releases 1.0 and 1.1 (records below). Release 1.1
+keeps the whole trunk on M6 and M7 and repairs hold to a 10 ps margin after routing.
+``final.png`` and ``congestion.png`` are the pictures of the release 1.1 run, and
 ``signoff.csv`` holds its main figures as ``signoff run --record`` wrote them, for the
 record check of later runs.
 
@@ -113,3 +124,4 @@ record check of later runs.
    p6_stack_cuts
    p7_clock_tree
    r1_release
+   r2_release

@@ -1,5 +1,5 @@
-Release run
-===========
+Release 1.0 run
+===============
 
 The release run built the block from a clean clone of commit ``17ef5f8`` with an empty
 build folder and ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. Before its post-route
@@ -264,3 +264,6 @@ The flow's own timing after that stage was setup +192.8 ps at SS and hold +2.3 p
 FF (release: +193.6 and +2.2 ps on the same estimate). Fill, the GDS, the views and
 sign-off were not run on it, so the release figures above stand, and ``trunk_layers``
 stays in ``signoff/pending`` until a full run.
+
+The release 1.1 run used this stage in a full clean build and kept the whole trunk on M6
+and M7 (record below).
