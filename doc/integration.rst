@@ -257,7 +257,8 @@ Open
 The block is not signed off. ``signoff run --release`` on the release 1.1 build, with
 the run's views committed, gave SIGNOFF FAIL with 30 checks passed and only ``drc``
 failed, on the two rules that ``signoff/pending`` lists as faults of the sign-off
-command. Every own check passed in that run.
+command. Without ``--release`` the same build gives SIGNOFF OPEN. Every own check passed
+in that run.
 
 - DRC: 66 markers of M4.S.2 and 6 of M4.W.5 in both release runs, on 89 of the 442
   windows. Every one lies between shapes of a ``fakeram_256x64`` abstract alone (a

@@ -125,6 +125,14 @@ A release allows no open item, so the two M4 rules fail there although
 faults, ``rebuilt`` on the committed LEF and Liberty models and ``record`` on
 ``runs/signoff.csv``.
 
+``signoff run signoff/dmvd.toml`` without ``--release``, at the same commit on the same
+build:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dmvd (not signed off): 30 passed; open: drc; not applicable: frozen,
+   antenna, levels
+
 .. list-table::
    :header-rows: 1
 
@@ -177,6 +185,16 @@ What failed or went unchecked
 - DRC ran on 89 of the 442 windows, as before. ``macro_pin_edges`` covers the block's M4
   at every macro pin over the whole die, and the other rules were judged on the drawn
   windows only. A DRC run of sign-off on the release 1.0 build with the same command gave
-  the same two rules, so both stay in ``signoff/pending`` as faults of the command.
+  the same two rules, so both stay in ``signoff/pending`` as faults of the command. Two
+  more draws on this build (``--only drc --seed 4`` and ``5``) gave 16 and 44 markers of
+  M4.S.2 and no other rule, and ``macro_pin_edges`` placed every one of them at a gap
+  between a bank's own pin and supply stripe:
+
+  .. code-block:: text
+
+     marker M4.S.2 64.272 133.008 64.272 133.032: gap u_win_bank_2.u_ram rd_out[32] | VSS
+     PASS macro_pin_edges: 2738 pins of 14 macros checked, 420 own gaps, 148 lone pins, 16 sign-off markers of M4.S.2 and M4.W.5
+     marker M4.S.2 41.552 123.792 41.552 123.816: gap u_win_bank_1.u_ram rd_out[0] | VSS
+     PASS macro_pin_edges: 2738 pins of 14 macros checked, 420 own gaps, 148 lone pins, 44 sign-off markers of M4.S.2 and M4.W.5
 - The hold margin cost 557 more hold buffers than release 1.0 for 2.8 ps more hold at FF,
   because the repair judges its new nets on estimates (see above).

@@ -19,7 +19,8 @@ built the block from a clean checkout of commit `51f7c74` with an empty build fo
 ran the whole sign-off in the modes func, shift and capture at SS, TT and FF. With the
 run's views and recorded figures committed (`2acd083`), `signoff run --release` on the
 same build gave SIGNOFF FAIL with 30 checks passed and only `drc` failed, on the two M4
-rules that `signoff/pending` lists as faults of the sign-off command (record
+rules that `signoff/pending` lists as faults of the sign-off command, and `signoff run`
+without `--release` gave SIGNOFF OPEN with the same 30 passed and `drc` open (record
 `runs/r2_release.rst`). Every own check passed. The RTL is frozen at commit `e93f2b6`.
 Later commits change only documents and run records.
 
@@ -66,8 +67,9 @@ propagated clocks.
   stands in for it: it holds the block's M4 to every pin edge of the 14 macros over the
   whole die and passed on the release 1.1 run. The deck ran on 89 of 442 windows. The
   command gave the same two rules again on the release 1.0 build and in the release 1.1
-  run, and two more draws (`--seed 2` and `3`) on run P6 found only the macros' own
-  markers. A release allows no open item, so the block cannot be released as signed off
+  run. Four more draws found only the macros' own markers: `--seed 2` and `3` on run P6,
+  and `--seed 4` and `5` on the release 1.1 build (16 and 44 markers of M4.S.2, each one
+  at a gap between a bank's own pin and supply stripe by `macro_pin_edges`). A release allows no open item, so the block cannot be released as signed off
   while these rows stand.
 - Hold at FF is +4.4 ps, the smallest margin of the block. The post-route stage repairs
   to 10 ps on estimated parasitics of its new buffers and lands short of that (record
