@@ -19,7 +19,8 @@ export CLOCK_PS := $(shell python3 scripts/design_json.py $(DESIGN_JSON) period_
 KIT := $(FLOW_HOME)/platforms/asap7
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Address-space randomization is turned off, so that a step that orders its work by object address repeats.
+OPENROAD := setarch -R openroad -no_init -no_splash -threads $(THREADS) -exit
 
 FLOW_COMMON := flow/common.tcl flow/config.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)

@@ -403,7 +403,6 @@ repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-optimize_mirroring
 check_placement
 global_connect
 set_case_analysis 0 [get_ports {scan_en test_mode}]

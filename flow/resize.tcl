@@ -16,9 +16,10 @@ global_connect
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Detailed placement
+# optimize_mirroring is left out, because it visits cells in the order of a table keyed by object address and so
+# mirrors other cells from one run to the next.
 if {!$quick} {
   detailed_placement
-  optimize_mirroring
   check_placement
 }
 estimate_parasitics -placement
