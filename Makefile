@@ -163,7 +163,7 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream.py
 	$(call run,gds,python3 flow/stream.py --def $(BUILD)/final.def --tech $(KIT)/KLayout/asap7.lyt \
 	  --top $(DESIGN) --out $@ $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
-	  --abstract fakeram_256x64 --abstract fakeram7_64x256)
+	  $(addprefix --phantom ,$(PHANTOMS)))
 
 picture: $(BUILD)/reports/place.png $(BUILD)/reports/final.png
 $(BUILD)/reports/final.png: $(BUILD)/final.odb flow/picture.py

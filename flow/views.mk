@@ -7,7 +7,9 @@ VIEW_SPEF := $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
 VIEW_MODELS := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SDC := $(foreach mode,func shift capture,$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEW_LAYOUT) $(VIEW_SPEF) $(VIEW_MODELS) $(VIEW_SDC)
-VIEW_CHECKS := flow/views_read.tcl flow/views_check_macro.tcl flow/views_check_pg.tcl flow/views_check_sta.tcl
+VIEW_CHECKS := flow/views_read.tcl flow/views_check_macro.tcl flow/views_check_pg.tcl flow/views_check_sta.tcl \
+  flow/views_check_gds.py
+PHANTOMS := fakeram_256x64 fakeram7_64x256
 VIEW_STA := sta -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: views views-check trunk-report
@@ -61,7 +63,10 @@ $(VIEWS)/readback.txt: $(VIEW_FILES) $(VIEW_CHECKS) $(FLOW_COMMON)
 	$(call run,views_check_func,env VIEWS=$(VIEWS) MODE=func $(VIEW_STA) flow/views_check_sta.tcl)
 	$(call run,views_check_shift,env VIEWS=$(VIEWS) MODE=shift $(VIEW_STA) flow/views_check_sta.tcl)
 	$(call run,views_check_capture,env VIEWS=$(VIEWS) MODE=capture $(VIEW_STA) flow/views_check_sta.tcl)
-	@grep -h "^readback" $(foreach name,macro pg func shift capture,$(LOGS)/views_check_$(name).log) > $@.new
+	$(call run,views_check_gds,$(PYTHON_EXE) flow/views_check_gds.py --gds $(VIEWS)/$(DESIGN).gds \
+	  --def $(BUILD)/final.def --top $(DESIGN) --count 14 --list $(VIEWS)/phantoms.txt \
+	  $(addprefix --phantom ,$(PHANTOMS)) $(foreach master,$(PHANTOMS),--lef $(KIT)/lef/$(master).lef))
+	@grep -h "^readback" $(foreach name,macro pg func shift capture gds,$(LOGS)/views_check_$(name).log) > $@.new
 	@mv $@.new $@
 	@cat $@
 
