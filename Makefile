@@ -217,7 +217,7 @@ CLOCK_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 SDC_TIMING ?= $(SIGNOFF_OUT)/timing
 MACRO_VIOLATIONS ?= $(SIGNOFF_OUT)/drc/violations.txt
 
-.PHONY: check-slvt check-outline check-clock-skew check-trunk check-sdc check-reset check-reset-netlist check-scan check-loop check-macro-pins check-whitebox
+.PHONY: check-slvt check-outline check-clock-skew check-paths check-trunk check-sdc check-reset check-reset-netlist check-scan check-loop check-macro-pins check-whitebox
 
 check-slvt:
 	env ODB=$(BUILD)/final.odb REPORT=$(TARGETS)/slvt_share.txt $(OWN_TCL) scripts/targets/slvt_share.tcl
@@ -228,6 +228,10 @@ check-outline:
 
 check-clock-skew:
 	python3 scripts/targets/clock_skew.py $(BUILD)/final.odb $(TARGETS)/clock_skew.txt \
+	  --spef-ss $(CLOCK_SPEF_SS) --spef-ff $(CLOCK_SPEF_FF)
+
+check-paths:
+	python3 scripts/targets/worst_paths.py $(BUILD)/final.odb $(TARGETS)/worst_paths.txt \
 	  --spef-ss $(CLOCK_SPEF_SS) --spef-ff $(CLOCK_SPEF_FF)
 
 check-trunk:
@@ -264,7 +268,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/congestion.png $(BUILD)/reports/fin
 	  if "$$@" > $(TARGETS)/$$name.log 2>&1; then passed=$$((passed + 1)); tail -n 1 $(TARGETS)/$$name.log; \
 	  else failed=$$((failed + 1)); tail -n 5 $(TARGETS)/$$name.log; echo "signoff: FAILED $$name"; fi; }; \
 	run signoff signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
-	for check in slvt_share:check-slvt outline:check-outline clock_skew:check-clock-skew trunk_layers:check-trunk \
+	for check in slvt_share:check-slvt outline:check-outline clock_skew:check-clock-skew worst_paths:check-paths trunk_layers:check-trunk \
 	  sdc_readback:check-sdc reset_rtl:check-reset reset_netlist:check-reset-netlist scan:check-scan loop:check-loop whitebox:check-whitebox macro_pin_edges:check-macro-pins; do \
 	  run $${check%%:*} $(MAKE) --no-print-directory $${check#*:}; \
 	done; \

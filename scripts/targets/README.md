@@ -14,6 +14,7 @@ arguments to a script. Run them from the repository root.
 | slvt_share | `ODB=build/dmvd/5_place.odb REPORT=R openroad -no_init -no_splash -threads 4 -exit scripts/targets/slvt_share.tcl` | SLVT cells are at most 28% of the counted cells |
 | outline | `ODB=build/dmvd/2_floorplan.odb PLACED_ODB=build/dmvd/5_place.odb REPORT=R openroad -no_init -no_splash -threads 4 -exit scripts/targets/outline.tcl` | die and core are 3:2 within 2%, and the starting utilization is 53% within 1.5 points |
 | clock_skew | `python3 scripts/targets/clock_skew.py build/dmvd/6_cts.odb R` | insertion delay at most 350 ps and skew at most 80 ps on each clock, at SS and at FF |
+| worst_paths | `python3 scripts/targets/worst_paths.py build/dmvd/final.odb R --spef-ss FILE --spef-ff FILE` | the ten worst setup paths of mode func at SS and the ten worst hold paths of func, shift and capture at FF are listed, one per end point (slack is not judged) |
 | sdc_readback | `python3 scripts/targets/sdc_readback.py build/signoff/dmvd/timing R` | every mode and corner that sign-off read carries the 9% late cell derate, 60 ps on clock paths and 90 ps on the design |
 | trunk_layers | `ODB=build/dmvd/8_route.odb REPORT=R openroad -no_init -no_splash -threads 4 -exit scripts/targets/trunk_layers.tcl` | every trunk wire outside pin access is on M6 or M7 |
 | macro_pin_edges | `$PYTHON_EXE scripts/targets/macro_pin_edges.py build/dmvd/final.gds build/dmvd/final.def R [--violations build/signoff/dmvd/drc/violations.txt]` | no M4 shape of the block lies within 40 nm across or 24 nm along an SRAM pin or supply stripe, apart from the pin's own wire, and every M4.S.2 and M4.W.5 marker of sign-off lies inside a macro abstract alone |
@@ -21,6 +22,9 @@ arguments to a script. Run them from the repository root.
 `PLACED_ODB` is optional and adds the placed utilization. `clock_skew.py` takes
 `--spef-ss FILE` and `--spef-ff FILE` to use extracted parasitics instead of the placement
 estimate, and it leaves the sink table and log of each corner beside the report.
+`worst_paths.py` reads the same two SPEF files, or estimates the parasitics of an earlier database with
+`--estimate placement` or `--estimate global_routing`, and leaves the timer's report and log of each mode
+and corner beside its report.
 `TRUNK_SOURCE=guides` makes `trunk_layers` measure the global-routing guides of a
 `7_groute.odb` instead of the wires.
 
