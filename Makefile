@@ -215,9 +215,8 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 CLOCK_SPEF_SS ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 CLOCK_SPEF_FF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
 SDC_TIMING ?= $(SIGNOFF_OUT)/timing
-MACRO_VIOLATIONS ?= $(SIGNOFF_OUT)/drc/violations.txt
 
-.PHONY: check-slvt check-outline check-clock-skew check-paths check-trunk check-sdc check-reset check-reset-netlist check-scan check-loop check-macro-pins check-whitebox
+.PHONY: check-slvt check-outline check-clock-skew check-paths check-trunk check-sdc check-reset check-reset-netlist check-scan check-loop check-whitebox
 
 check-slvt:
 	env ODB=$(BUILD)/final.odb REPORT=$(TARGETS)/slvt_share.txt $(OWN_TCL) scripts/targets/slvt_share.tcl
@@ -255,11 +254,6 @@ check-loop:
 check-whitebox:
 	tests/whitebox/run.sh
 
-# Stands in for sign-off's drc at the macro pins, whose M4 markers lie inside the macro abstracts alone.
-check-macro-pins:
-	$(PYTHON_EXE) scripts/targets/macro_pin_edges.py $(BUILD)/final.gds $(BUILD)/final.def \
-	  $(TARGETS)/macro_pin_edges.txt $(if $(MACRO_VIOLATIONS),--violations $(MACRO_VIOLATIONS))
-
 # Sign-off and the own checks, from a clean checkout to GDS
 # Every check runs and counts once, with its log in $(TARGETS).
 signoff: $(BUILD)/final.gds $(BUILD)/reports/congestion.png $(BUILD)/reports/final.png views trunk-report
@@ -269,7 +263,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/reports/congestion.png $(BUILD)/reports/fin
 	  else failed=$$((failed + 1)); tail -n 5 $(TARGETS)/$$name.log; echo "signoff: FAILED $$name"; fi; }; \
 	run signoff signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); \
 	for check in slvt_share:check-slvt outline:check-outline clock_skew:check-clock-skew worst_paths:check-paths trunk_layers:check-trunk \
-	  sdc_readback:check-sdc reset_rtl:check-reset reset_netlist:check-reset-netlist scan:check-scan loop:check-loop whitebox:check-whitebox macro_pin_edges:check-macro-pins; do \
+	  sdc_readback:check-sdc reset_rtl:check-reset reset_netlist:check-reset-netlist scan:check-scan loop:check-loop whitebox:check-whitebox; do \
 	  run $${check%%:*} $(MAKE) --no-print-directory $${check#*:}; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \

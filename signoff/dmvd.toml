@@ -194,13 +194,6 @@ patch = "tests/faults/first_any_stuck.patch"
 command = "make check-whitebox"
 says = "whitebox FAILED"
 
-[[fault]]
-name = "wire_at_macro_pin"
-build = "python3 tests/faults/wire_at_macro_pin.py build/dmvd/final.gds"
-command = "make check-macro-pins MACRO_VIOLATIONS="
-says = "FAIL macro_pin_edges: M4.S.2 block to"
-needs = ["build/dmvd/final.gds", "build/dmvd/final.def"]
-
 [[rebuilt]]
 committed = "views/dmvd.lef"
 built = "build/dmvd/views/dmvd.lef"

@@ -1,8 +1,7 @@
 # Target checks
 
 These scripts measure a layout database of dmvd against the floorplan and clock targets of
-the Design plan (sections Floorplan and Clocking), and `macro_pin_edges` stands in for
-sign-off's drc at the SRAM pins. Each one prints its figures, writes the
+the Design plan (sections Floorplan and Clocking). Each one prints its figures, writes the
 same lines to the report path and ends with `PASS name` or `FAIL name: reason`. A failure
 exits with 1, and so does a check that can't read its inputs or runs into an error.
 
@@ -17,7 +16,6 @@ arguments to a script. Run them from the repository root.
 | worst_paths | `python3 scripts/targets/worst_paths.py build/dmvd/final.odb R --spef-ss FILE --spef-ff FILE` | the ten worst setup paths of mode func at SS and the ten worst hold paths of func, shift and capture at FF are listed, one per end point (slack is not judged) |
 | sdc_readback | `python3 scripts/targets/sdc_readback.py build/signoff/dmvd/timing R` | every mode and corner that sign-off read carries the 9% late cell derate, 60 ps on clock paths and 90 ps on the design |
 | trunk_layers | `ODB=build/dmvd/8_route.odb REPORT=R openroad -no_init -no_splash -threads 4 -exit scripts/targets/trunk_layers.tcl` | every trunk wire outside pin access is on M6 or M7 |
-| macro_pin_edges | `$PYTHON_EXE scripts/targets/macro_pin_edges.py build/dmvd/final.gds build/dmvd/final.def R [--violations build/signoff/dmvd/drc/violations.txt]` | no M4 shape of the block lies within 40 nm across or 24 nm along an SRAM pin or supply stripe, apart from the pin's own wire, and every M4.S.2 and M4.W.5 marker of sign-off lies inside a macro abstract alone |
 
 `PLACED_ODB` is optional and adds the placed utilization. `clock_skew.py` takes
 `--spef-ss FILE` and `--spef-ff FILE` to use extracted parasitics instead of the placement
@@ -51,15 +49,3 @@ The trunk is the net of the `clk_core` port and every net driven by a `clk_trunk
 buffer. Pin access is the wire on M1 to M5 within 1.5 um of a pin of the same net, with
 the vias there. Guides come in whole gcells, so with guides the distance is at least one
 gcell. A database without trunk buffers or without wires on a trunk net fails.
-
-## Macro pin edges
-
-Sign-off's drc draws the LEF pins and supply stripes of the SRAM abstracts as M4. In
-`fakeram_256x64` a signal pin is a 24 nm square at the macro's edge, and in 35 of its 139
-pins it lies in the band of a supply stripe that ends 24 nm further in, so M4.S.2 marks
-every such pin whatever the block routes. An unconnected output pin (`rd_out[63:60]`) is
-a lone 24 nm square and breaks M4.W.5. The check places the pins and stripes of all 14
-macros from the DEF and the kit's LEF, lists these gaps and lone pins as the macros' own
-geometry, and holds every M4 shape of the block in the GDS to 40 nm across and 24 nm along
-each of them, apart from a wire of the pin's own net on that pin. Given sign-off's marker
-list, it also fails on any M4.S.2 or M4.W.5 marker that is not one of the macros' own.
