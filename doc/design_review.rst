@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by engineers who had only the requirements
 and the plan. Each finding below is a case worked through the plan that broke it. A
 second review of the plan and the requirements added findings S1 to S4, and a review
-of the clock structure of run P7 added C1 to C4. The plan and the Interface document
-carry every fix marked adopted.
+of the clock structure of run P7 added C1 to C4, and a review of the release 1.1
+hand-off added H1 and H2. The plan and the Interface document carry every fix marked
+adopted.
 
 .. list-table::
    :header-rows: 1
@@ -204,4 +205,30 @@ carry every fix marked adopted.
        six rounds, and an overshoot is bounded by half a buffer, about 10 ps. The
        spread shows in the own skew check.
      - Own skew check on every full run.
-
+   * - H1
+     - The block's GDS carried each memory's LEF abstract (signal pins, M4 supply
+       stripes, obstructions) as drawn metal, so sign-off's drc read it as the memory's
+       layout and marked the 24 nm gaps between a ``fakeram_256x64`` pin and the end of
+       its own supply stripe (M4.S.2) and its unconnected ``rd_out[63:60]`` squares
+       (M4.W.5). Releases 1.0 and 1.1 listed both rules as faults of the command, which
+       was wrong, because the stream put those shapes there. At chip level they would
+       also lie on top of the memory's own layout.
+     - high
+     - Adopted. Both memory masters are streamed as phantom cells, empty structures
+       under the master's name, placed and oriented as in the DEF. Sign-off then takes
+       them as black boxes drawn as their LEF pins, and the chip-level merge supplies
+       their layout.
+     - ``make views-check`` finds the 14 phantom instances at their DEF places. Release
+       1.2 sign-off ``drc``, ``lvs``, ``routing`` and ``macros``.
+   * - H2
+     - Two clean builds of one commit at the same thread count gave different routed
+       databases and Liberty models, so a rebuild of the release failed sign-off's
+       ``rebuilt``. The first stage that differed was the clock tree stage, where
+       ``optimize_mirroring`` mirrored one hold buffer in one build and not in the
+       other. It visits cells in the order of a table keyed by object address.
+     - high
+     - Adopted. The placement and tree stages no longer call ``optimize_mirroring``,
+       and OpenROAD runs with address-space randomization off, so that any other step
+       that orders its work by address repeats as well.
+     - Two clean builds of release 1.2, compared stage by stage (record of release
+       1.2).

@@ -9,8 +9,11 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.1 run (record ``runs/r2_release.rst``). Runs P6, P7 and
-release 1.0 (R1) are earlier passes, kept for comparison, and R2 is release 1.1.
+database of the release 1.2 run (record ``runs/r3_release.rst``). Runs P6, P7, release
+1.0 (R1) and release 1.1 (R2) are earlier passes, kept for comparison, and R3 is
+release 1.2. Two clean builds of the release run's commit gave the same final database
+and the same views at ``THREADS=8`` on one machine, so an integrator who rebuilds the
+block there gets the committed models.
 
 Views
 -----
@@ -27,7 +30,7 @@ before it runs sign-off.
 ================================================  =================================================  ==========
 View                                              File in ``build/dmvd/views``                       Committed
 ================================================  =================================================  ==========
-layout, with the SRAM masters as LEF abstracts    ``dmvd.gds``                                       no
+layout, with the SRAM masters as phantom cells    ``dmvd.gds``                                       no
 abstract                                          ``dmvd.lef``                                       ``views/``
 timing models of mode func at SS, TT and FF       ``dmvd_SS.lib``, ``dmvd_TT.lib``, ``dmvd_FF.lib``  ``views/``
 netlist, and netlist with ``VDD`` and ``VSS``     ``dmvd.v``, ``dmvd_pg.v``                          no
@@ -35,6 +38,7 @@ parasitics at SS and FF                           ``dmvd_SS.spef``, ``dmvd_FF.sp
 constraints of the modes func, shift and capture  ``dmvd_func.sdc``, ``dmvd_shift.sdc``,             no
                                                   ``dmvd_capture.sdc``
 clock trunk by layer                              ``trunk_layers.txt``                               no
+SRAM instances in the GDS                         ``phantoms.txt``                                   no
 ================================================  =================================================  ==========
 
 The SPEF files are sign-off's own extraction of the same database. Sign-off uses one set
@@ -45,6 +49,48 @@ Liberty models carry ``VDD`` and ``VSS`` as supply pins and have no input driver
 stages behind ``make views`` are ``libs``, ``synth``, ``floorplan``, ``scan``, ``pdn``,
 ``place``, ``cts``, ``groute``, ``route``, ``eco``, ``final`` and ``gds``, with logs in
 ``build/dmvd/logs``. ``make ci`` is the test command and stops at placement.
+
+Memories in the GDS
+-------------------
+
+The kit ships no layout for its SRAMs, so ``dmvd.gds`` carries both masters,
+``fakeram_256x64`` and ``fakeram7_64x256``, as phantom cells. Each is an empty structure
+under the master's name, and its 14 instances are placed and oriented as in the DEF.
+The chip-level merge must supply the memory's own layout under that name. The GDS holds
+no shape of the memories' LEF abstracts, so nothing lies on top of that layout. Sign-off
+ran DRC and LVS of the block with the memories as black boxes, drawn as their LEF pins,
+and held the block's metal to spacing and shorts against them.
+
+``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
+writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
+placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
+of the release 1.2 run.
+
+=======================  ===================  ========  ========  ===========
+Instance                 Master               x (um)    y (um)    Orientation
+=======================  ===================  ========  ========  ===========
+``u_win_bank_0.u_ram``   ``fakeram_256x64``   2.160     123.744   FN
+``u_win_bank_1.u_ram``   ``fakeram_256x64``   24.880    123.744   FN
+``u_win_bank_2.u_ram``   ``fakeram_256x64``   47.600    123.744   FN
+``u_win_bank_3.u_ram``   ``fakeram_256x64``   2.160     81.168    FN
+``u_win_bank_4.u_ram``   ``fakeram_256x64``   24.880    81.168    FN
+``u_win_bank_5.u_ram``   ``fakeram_256x64``   47.600    81.168    FN
+``u_win_bank_6.u_ram``   ``fakeram_256x64``   187.590   123.744   N
+``u_win_bank_7.u_ram``   ``fakeram_256x64``   210.310   123.744   N
+``u_win_bank_8.u_ram``   ``fakeram_256x64``   233.030   123.744   N
+``u_win_bank_9.u_ram``   ``fakeram_256x64``   187.590   81.168    N
+``u_win_bank_10.u_ram``  ``fakeram_256x64``   210.310   81.168    N
+``u_win_bank_11.u_ram``  ``fakeram_256x64``   233.030   81.168    N
+``u_cand_bank_0.u_ram``  ``fakeram7_64x256``  129.955   2.160     FN
+``u_cand_bank_1.u_ram``  ``fakeram7_64x256``  183.205   2.160     N
+=======================  ===================  ========  ========  ===========
+
+Releases 1.0 and 1.1 streamed the memories' LEF abstracts (signal pins, M4 supply
+stripes and obstructions) as drawn metal instead. Sign-off read that metal as the
+memories' layout and marked M4.S.2 and M4.W.5 between a ``fakeram_256x64`` pin and the
+end of its own supply stripe, and on its unconnected ``rd_out[63:60]`` pins. Those
+releases listed both rules as faults of the sign-off command, which was wrong, since the
+block's own stream drew the shapes. Their GDS files must not be merged at chip level.
 
 Clocks
 ------
@@ -68,35 +114,37 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  SS      P7       258.7 ps         219.4 ps       319.6 ps
 ``clk_core``  SS      R1       263.7 ps         228.5 ps       307.7 ps
 ``clk_core``  SS      R2       263.8 ps         228.1 ps       307.8 ps
+``clk_core``  SS      R3       262.1 ps         227.8 ps       312.4 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
 ``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
 ``clk_core``  FF      R2       179.4 ps         156.1 ps       209.7 ps
+``clk_core``  FF      R3       179.5 ps         155.2 ps       210.7 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
 ``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
 ``clk_reg``   SS      R2       68.1 ps          54.6 ps        80.3 ps
+``clk_reg``   SS      R3       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
 ``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
 ``clk_reg``   FF      R2       44.9 ps          33.9 ps        53.7 ps
+``clk_reg``   FF      R3       41.7 ps          35.6 ps        49.5 ps
 ============  ======  =======  ===============  =============  ===========
 
-The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1)
-and 9.9 ps (R2) of the mean at SS, against a limit of 62.5 ps. The latest ``clk_core``
-sink of both release runs is the clock pin of window bank 9, and the earliest that of
-bank 1.
+The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1),
+9.9 ps (R2) and 13.2 ps (R3) of the mean at SS, against a limit of 62.5 ps.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.1 give 230.3 to 273.2 ps at SS and 159.8 to
-189.2 ps at FF for a rising ``clk_core``, and 45.1 to 61.0 ps and 30.1 to 44.1 ps for
-``clk_reg``. The spine must be balanced against the views that are integrated, since
+The committed models of release 1.2 give 230.0 to 297.3 ps at SS and 158.9 to
+199.2 ps at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both
+edges and their tables), and 47.2 to 58.5 ps and 31.8 to 40.9 ps for ``clk_reg``. The spine must be balanced against the views that are integrated, since
 each run's tree differs (run P6's models gave 275.6 to 348.7 ps at SS). The clock pins
-load 3.18 fF (``clk_core``) and 4.32 fF (``clk_reg``) in the SS model.
+load 3.18 fF (``clk_core``) and 4.54 fF (``clk_reg``) in the SS model.
 
-The smallest hold margin inside the block is +4.4 ps at FF (R2), on scan shift paths
-between neighbouring flops. Flat timing of the SoC can read hold inside a block a few ps
+The smallest hold margin inside the block is +5.7 ps at FF (R3), on scan inputs of
+neighbouring flops in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
 worse than the block's own sign-off, so a chip-level hold miss of that size inside
 ``dmvd`` should be read against this figure first.
 
@@ -112,7 +160,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.1 (equal to run P6's):
+Pin sides and port budgets, abstract of release 1.2 (equal to run P6's):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -135,7 +183,7 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of release 1.1 has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
+y = 2.1 to 165.8 um. The abstract of release 1.2 has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
 Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
 shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
@@ -152,13 +200,14 @@ P6   1.46%         1.61%         108.7 mW
 P7   1.80%         1.81%         109.4 mW
 R1   1.81%         1.66%         109.3 mW
 R2   1.81%         1.65%         109.4 mW
+R3   1.83%         1.60%         109.4 mW
 ===  ============  ============  ===============
 
-R1 and R2 are the release 1.0 and 1.1 runs.
+R1, R2 and R3 are the release 1.0, 1.1 and 1.2 runs.
 
 The drop of the SoC grid down to the straps adds to these figures. If the SoC holds the
-whole path to 2%, its own grid may drop about 0.19% on ``VDD`` and 0.35% on ``VSS`` at
-the block with the release 1.1 layout.
+whole path to 2%, its own grid may drop about 0.17% on ``VDD`` and 0.40% on ``VSS`` at
+the block with the release 1.2 layout.
 
 Resets
 ------
@@ -191,7 +240,7 @@ Chains  Clock         Flops each  At ``scan_out``
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
-through all eight chains of the final netlists of runs P6, P7 and both release runs with
+through all eight chains of the final netlists of runs P6, P7 and the three release runs with
 these lengths and
 polarities. The four flops of the reset synchronizers are not in any chain.
 
@@ -204,7 +253,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7, R1 and R2), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1, R2 and R3), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -230,8 +279,8 @@ Automotive changes by script
        SRAM cells 1.19 and 0.85, 90 ps maximum transition on the design and 60 ps on
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
-       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1 and
-       R2).
+       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2
+       and R3).
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
    * - ``flow/groute.tcl``, ``set_routing_layers -clock M6-M7``, repeated in
@@ -240,7 +289,8 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2 passes it with 0.00 um outside M6 and M7 (R1 failed it with
+       upper tree levels. R2 passes it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
    * - ``flow/groute.tcl`` and ``flow/eco.tcl``, M5 blockage under the trunk
@@ -249,23 +299,24 @@ Automotive changes by script
        routes anew.
      - ``trunk_layers``: together with the ``VIA56`` stack pads of ``flow/pdn.tcl`` it
        took the trunk from 6.54 um off M6-M7 (run P7) to 1.28 um on M5 (R1), and with
-       the post-route blockage to 0.00 um (R2).
+       the post-route blockage to 0.00 um (R2). R3 has 69.6 um off M6-M7 on three legs,
+       whose global-route guides already lie on M3 and M4.
 
 Open
 ----
 
-The block is not signed off. ``signoff run --release`` on the release 1.1 build, with
-the run's views committed, gave SIGNOFF FAIL with 30 checks passed and only ``drc``
-failed, on the two rules that ``signoff/pending`` lists as faults of the sign-off
-command. Without ``--release`` the same build gives SIGNOFF OPEN. Every own check passed
-in that run.
+The block is not signed off. ``signoff run --release`` on the release 1.2 build, with the
+run's views committed, gave SIGNOFF FAIL with 30 checks passed and only ``faults``
+failed, on the planted trunk fault that cannot show while the trunk itself fails its own
+check. DRC, LVS and every timing check passed.
 
-- DRC: 66 markers of M4.S.2 and 6 of M4.W.5 in both release runs, on 89 of the 442
-  windows. Every one lies between shapes of a ``fakeram_256x64`` abstract alone (a
-  signal pin 24 nm from the end of the macro's own supply stripe, or an unconnected
-  24 nm output pin), so ``signoff/pending`` lists both as faults of the sign-off command.
-  ``make check-macro-pins`` stands in, over every pin of the 14 macros, and passed.
-- Hold is +4.4 ps at FF (R2), the smallest margin of the block.
-- IR drop is 1.81% on ``VDD`` against 2%, which leaves the SoC grid little.
+- Trunk layers: three legs of the clock trunk leave M6 and M7 in R3 (55.47 um on M4,
+  13.70 um on M3, 0.27 um on M5, 0.11 um on M2). The SoC clock spine is not affected,
+  but the requirement of a trunk on M6 and M7 is not met by this layout, and ``signoff/pending``
+  lists it with its planted fault.
+- Hold is +5.7 ps at FF (R3), the smallest margin of the block.
+- IR drop is 1.83% on ``VDD`` against 2%, which leaves the SoC grid little.
 - Sign-off counts mutant 94 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.
+- The GDS files of releases 1.0 and 1.1 carry the memories' abstracts as drawn metal and
+  must not be merged (section Memories in the GDS).

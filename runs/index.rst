@@ -100,6 +100,15 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 72 markers
      - 89,697
      - 12,363 um2
+   * - Release 1.2
+     - GDS, views and full sign-off
+     - +209.6 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 89,653
+     - 12,361 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -109,11 +118,13 @@ inputs stay free until design repair, which cleared the slew misses; its picture
 ``place.png``. P4 is the first full pass to GDS with sign-off in every mode (record
 below). P5 is the second pass (record below), with the fixes that P4's failures called
 for, P6 is P5 with supply stacks of four cuts, P7 is P6 with a faster clock tree, and the
-release runs are the clean builds of releases 1.0 and 1.1 (records below). Release 1.1
-keeps the whole trunk on M6 and M7 and repairs hold to a 10 ps margin after routing.
-``final.png`` and ``congestion.png`` are the pictures of the release 1.1 run, and
-``signoff.csv`` holds its main figures as ``signoff run --record`` wrote them, for the
-record check of later runs.
+release runs are the clean builds of releases 1.0, 1.1 and 1.2 (records below). Release
+1.1 keeps the whole trunk on M6 and M7 and repairs hold to a 10 ps margin after routing.
+Release 1.2 streams the memories as phantom cells, which closes DRC, and repeats exactly
+from a clean build, but three trunk legs leave M6 and M7 again. ``final.png`` and
+``congestion.png`` are the pictures of the release 1.2 run, and ``signoff.csv`` holds its
+main figures as ``signoff run --record`` wrote them, for the record check of later runs.
+DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
 
@@ -125,3 +136,4 @@ record check of later runs.
    p7_clock_tree
    r1_release
    r2_release
+   r3_release

@@ -9,77 +9,75 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Routed dmvd](runs/final.png)
 
-The picture is the routed and filled layout of the release 1.1 run, with the flops
+The picture is the routed and filled layout of the release 1.2 run, with the flops
 coloured by unit: window banks at the north corners, candidate lists on the south edge,
 the search datapath between them. `runs/congestion.png` is its global-route congestion
 map.
 
-**Release 1.1 is commit `2acd083`. The block is not signed off.** The release 1.1 run
-built the block from a clean checkout of commit `51f7c74` with an empty build folder and
-ran the whole sign-off in the modes func, shift and capture at SS, TT and FF. With the
-run's views and recorded figures committed (`2acd083`), `signoff run --release` on the
-same build gave SIGNOFF FAIL with 30 checks passed and only `drc` failed, on the two M4
-rules that `signoff/pending` lists as faults of the sign-off command, and `signoff run`
-without `--release` gave SIGNOFF OPEN with the same 30 passed and `drc` open (record
-`runs/r2_release.rst`). Every own check passed. The RTL is frozen at commit `e93f2b6`.
-Later commits change only documents and run records.
+**Release 1.2 is commit `bde5643`. The block is not signed off.** The release 1.2 run built the
+block from a clean checkout of commit `e5fc43b` with an empty build folder and ran the
+whole sign-off in the modes func, shift and capture at SS, TT and FF. With the run's views
+and recorded figures committed (`bde5643`), `signoff run --release` on the same build
+gave SIGNOFF FAIL with 30 checks passed and only `faults` failed, on the pending fault `trunk_on_m5` (a release allows no open item); `rebuilt`, `record`, `drc`, `lvs` and every timing check passed (record `runs/r3_release.rst`). Every own check passed apart from `trunk_layers` and the retired macro pin check. The RTL is frozen at
+commit `e93f2b6`. Later commits change only documents, run records and own checks.
+
+Two clean builds of `e5fc43b` in different folders at `THREADS=8` gave byte-identical
+databases at every stage, the same final DEF and netlist, and the same LEF abstract and
+Liberty models, so a
+rebuild of the release on this machine gives the committed views. The GDS files differ
+only in the dates of their structure headers. This was shown on one machine and one thread
+count, and nothing else is claimed.
 
 ## Targets and results
 
-Figures come from the release 1.1 run (record `runs/r2_release.rst`), whose build inputs
-are those of commit `2acd083`. Timing is sign-off's, on extracted parasitics with
+Figures come from the release 1.2 run (record `runs/r3_release.rst`), whose build inputs
+are those of commit `e5fc43b`. Timing is sign-off's, on extracted parasitics with
 propagated clocks.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +191.8 ps (TT +342.3, FF +393.6) | release 1.1 sign-off | met |
-| Hold, all modes | 0 | +31.8 ps SS, +13.8 ps TT, +4.4 ps FF | release 1.1 sign-off | met |
-| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,093 ps at SS | release 1.1 sign-off | met |
+| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +209.6 ps (TT +339.1, FF +388.5) | release 1.2 sign-off | met |
+| Hold, all modes | 0 | +21.2 ps SS, +14.1 ps TT, +5.7 ps FF | release 1.2 sign-off | met |
+| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,077 ps at SS | release 1.2 sign-off | met |
 | 16x16 CU with the window resident | 350 cycles | 348 | bench `test=workload` | met |
 | Worst-case 64x64 CTU, window load included | 6,400 cycles | 5,607 | bench `test=workload` | met |
 | Decision loop, last row read to next pass's first read | 11 cycles | 11 | `tests/loop/run.sh` | met |
-| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.09% | release 1.1 `outline` | met, fixed at freeze |
-| SLVT share | 28% of cells | 6.77% of 89,697 | release 1.1 `slvt_share` | met |
-| Size | 96,000 cells | 89,697 placed cells (74,299 synthesized) | release 1.1 sign-off | met |
-| Insertion delay, all sinks | 350 ps | 307.8 ps SS, 209.7 ps FF | release 1.1 `clock_skew` | met |
-| Skew, all sinks | 80 ps | 62.7 ps SS, 42.4 ps FF | release 1.1 `clock_skew` | met |
-| Trunk on M6-M7 apart from pin access | all | 605.2 um M6, 609.0 um M7, 0.00 um elsewhere | release 1.1 `trunk_layers` | met |
-| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.1 `sdc_readback` | met |
-| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 81.8 ps data at SS, 48.8 ps clock | release 1.1 sign-off | met |
-| Gate-level bench on the final netlist | every run | all pass | release 1.1 sign-off | met |
-| Static IR drop | 2% per rail | 1.81% VDD (12.6 mV), 1.65% VSS | release 1.1 sign-off | met |
-| Power on the workload at TT | estimate | 109.4 mW, 84.1 mW of it in the macros | release 1.1 sign-off | |
-| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers | release 1.1 sign-off | met |
-| DRC | 0 beyond a stock block | 72 markers: 66 M4.S.2, 6 M4.W.5, all inside the SRAM abstracts (89 of 442 windows) | release 1.1 sign-off, `macro_pin_edges` | open, sign-off fault |
-| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.1 `tests/scan` | met |
-| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.1 `tests/reset_x` | met |
+| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.09% | release 1.2 `outline` | met, fixed at freeze |
+| SLVT share | 28% of cells | 6.77% of 89,653 | release 1.2 `slvt_share` | met |
+| Size | 96,000 cells | 89,653 placed cells (74,299 synthesized) | release 1.2 sign-off | met |
+| Insertion delay, all sinks | 350 ps | 312.4 ps SS, 210.7 ps FF | release 1.2 `clock_skew` | met |
+| Skew, all sinks | 80 ps | 67.6 ps SS, 44.2 ps FF | release 1.2 `clock_skew` | met |
+| Trunk on M6-M7 apart from pin access | all | 543.4 um M6, 597.6 um M7, but 55.47 um M4, 13.70 um M3, 0.27 um M5 and 0.11 um M2 on three legs | release 1.2 `trunk_layers` | not met (met in release 1.1) |
+| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.2 `sdc_readback` | met |
+| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 80.7 ps data at SS, 50.6 ps clock | release 1.2 sign-off | met |
+| Gate-level bench on the final netlist | every run | all pass | release 1.2 sign-off | met |
+| Static IR drop | 2% per rail | 1.83% VDD (12.8 mV), 1.60% VSS | release 1.2 sign-off | met |
+| Power on the workload at TT | estimate | 109.4 mW, 84.1 mW of it in the macros | release 1.2 sign-off | |
+| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers, memories as black boxes drawn as their LEF pins | release 1.2 sign-off | met |
+| DRC | 0 beyond a stock block | 0 on 89 of 442 windows; 0 on the draws `--seed 4` and `5` | release 1.2 sign-off | met |
+| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.2 `tests/scan` | met |
+| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.2 `tests/reset_x` | met |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.5%, branches 98.6%; mutant 94 caught only by `tests/whitebox` | sign-off, in CI | met |
-| Faults of the own checks | each turns its check to fail | 11 of 11 | release 1.1 `--release` | met |
-| Hand-off views | build and read back | all read back; LEF and Liberty committed in `views/` | release 1.1 `make views` | met |
+| Faults of the own checks | each turns its check to fail | 9 of 10; `trunk_on_m5` cannot show while `trunk_layers` fails | release 1.2 `--release` | open |
+| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.2 `make views` | met |
+| Repeatable build | two clean builds agree | every stage database, final DEF and views equal | release 1.2 and a second clean build | met |
 
 ## What is open
 
-- DRC: sign-off draws the LEF pins and supply stripes of `fakeram_256x64` as M4 and marks
-  M4.S.2 where a signal pin lies 24 nm from the end of the same macro's supply stripe
-  (35 pins a bank), and M4.W.5 on the 24 nm squares of the unconnected outputs
-  `rd_out[63:60]`. No shape of the block takes part in any marker. Both rules stand in
-  `signoff/pending` as faults of the command (`tool:`), and `scripts/targets/macro_pin_edges.py`
-  stands in for it: it holds the block's M4 to every pin edge of the 14 macros over the
-  whole die and passed on the release 1.1 run. The deck ran on 89 of 442 windows. The
-  command gave the same two rules again on the release 1.0 build and in the release 1.1
-  run. Four more draws found only the macros' own markers: `--seed 2` and `3` on run P6,
-  and `--seed 4` and `5` on the release 1.1 build (16 and 44 markers of M4.S.2, each one
-  at a gap between a bank's own pin and supply stripe by `macro_pin_edges`). A release allows no open item, so the block cannot be released as signed off
-  while these rows stand.
-- Hold at FF is +4.4 ps, the smallest margin of the block. The post-route stage repairs
-  to 10 ps on estimated parasitics of its new buffers and lands short of that (record
-  `runs/r2_release.rst`).
-- IR drop is 1.81% against 2%, so the SoC grid has about 0.2% per rail left.
+- Trunk layers: three legs of the clock trunk leave M6 and M7 in the release 1.2 run,
+  `clk_trunk_3` for 49.6 um of M4, `clk_trunk_12` on M3 and `clk_trunk_15` on M4. The
+  global-route guides already put them there, although the flow routes clock nets on M6
+  and M7 only, and the cause was not found. Release 1.1 had 0.00 um off M6-M7 with
+  mirrored cells, so the fix for repeatability moved the placement enough to expose it.
+  `trunk_layers` fails, and so does the planted fault `trunk_on_m5`, whose check already
+  fails without it; `signoff/pending` lists that fault for this reason.
+- Hold at FF is +5.7 ps, the smallest margin of the block. The post-route stage repairs
+  to 10 ps on estimated parasitics of its new buffers and lands short of that.
+- IR drop is 1.83% against 2%, so the SoC grid has little per rail left.
 - The post-route stage clears, before its single detailed route, every net whose wire is
   split on a routing-window line over a pin part without an access track, which is what
   stopped the router with DRT-1231 before. The fix is in the post-route stage and not at
-  placement, since the condition depends on the router's window grid (47 nets in the
-  release 1.1 run).
+  placement, since the condition depends on the router's window grid.
 - Mutant 94 (`rtl/search_ctrl.sv`, `first_any` stuck at 0) changes no behaviour at the
   ports, so sign-off's mutant run, which simulates the flattened design, still counts it
   as a survivor. `tests/whitebox/run.sh` binds a checker inside `search_ctrl` and fails
@@ -87,6 +85,11 @@ propagated clocks.
 - The standalone SDC of mode shift, read back in OpenSTA, gives 483 ps more setup than
   sign-off, because OpenSTA passes no clock through a gate whose enable is held at 1 and
   so takes another reference register for the port budgets. Func and capture agree.
+- Releases 1.0 and 1.1 streamed the memories' LEF abstracts into their GDS as drawn
+  metal, which gave their M4.S.2 and M4.W.5 markers, and listed both rules as faults of
+  the sign-off command. That claim was wrong, and their GDS files must not be merged at
+  chip level. Release 1.2 carries the memories as phantom cells (Integration notes,
+  section Memories in the GDS).
 
 ## Using it
 
@@ -100,7 +103,7 @@ project's sign-off. Only its SIGNOFF PASS signs the block off.
     make gds         # clock trees, global and detailed routing, post-route repair, fill and the GDS
     make views       # hand-off views into build/dmvd/views, each read back
     make signoff     # everything above, then signoff and the project's own checks (SIGNOFF_ARGS=--record to record)
-    make check-clock-skew, check-trunk, check-macro-pins, ...   # one own check on the built database
+    make check-clock-skew, check-trunk, check-paths, ...   # one own check on the built database
     python3 -m unittest discover model  # reference model self-test
 
 The project's own target checks are in `scripts/targets`, whose README says what each
@@ -119,7 +122,7 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | Automotive scripts | `scripts/automotive/liberty_slew.py`, derates in `constraints/common.sdc`, clock layer rule in `flow/groute.tcl` | `make libs`, each stage |
 | GDS, netlists, SPEF, standalone SDC | `build/dmvd/views/` | `make views` |
 | LEF abstract and Liberty models at SS, TT, FF | `views/` (generated, held to the build by sign-off's `rebuilt`) | `make views` |
-| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r2_release.rst` | `make trunk-report` |
+| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r3_release.rst` | `make trunk-report` |
 | Documents | `doc/` (plan, interface, integration notes, design review) | |
 | Sign-off configuration and open items | `signoff/` | `make signoff` |
 | Run table, records, pictures | `runs/` | `make signoff` draws the pictures |
@@ -138,4 +141,4 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | plan, interface specification, integration notes and design review |
 | runs/ | run table, run records and the layout picture |
-| views/ | LEF abstract and Liberty models of the release 1.1 run, generated by `make views` |
+| views/ | LEF abstract and Liberty models of the release 1.2 run, generated by `make views` |
