@@ -134,3 +134,121 @@ proc block_m5_under_trunk {nets} {
   }
   return $blocks
 }
+
+# Trunk routes kept from the first global route
+# Global routing picks each net's path on all layers together and assigns the layers afterwards, where a net's
+# layer range gives way when its layers are full along the path. Routed again around the M5 blockage, three trunk
+# legs of release 1.2 came out with 10 to 47 um runs on M3 and M4, although the first route had kept them to M6 and
+# M7. The trunk's guides are therefore taken from the first route, checked, and written back at the end of the
+# stage over whatever the later routes gave them.
+
+# Pin boxes of a net, as a list of {xMin yMin xMax yMax}
+proc net_pin_boxes {net} {
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Guides of a net, each as {layer via_layer xMin yMin xMax yMax congested term jumper}
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  return $guides
+}
+
+# Guides of the trunk nets that lie off M6 and M7 outside pin access, which is a pin box widened by one gcell
+# or 1.5 um, whichever is more. Returns one line for each. The nets are the trunk's unless given.
+proc trunk_guides_off_layer {{nets {}}} {
+  if {![llength $nets]} {
+    set nets [trunk_nets]
+  }
+  set block [ord::get_db_block]
+  set reach [expr {round(1.5 * [$block getDefUnits])}]
+  set grid [$block getGCellGrid]
+  if {$grid ne "NULL"} {
+    set lines [$grid getGridX]
+    if {[llength $lines] > 1} {
+      set reach [expr {max($reach, [lindex $lines 1] - [lindex $lines 0])}]
+    }
+  }
+  set off {}
+  foreach net $nets {
+    set windows [lmap box [net_pin_boxes $net] {
+      lassign $box left bottom right top
+      list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]
+    }]
+    foreach guide [net_guides $net] {
+      lassign $guide layer via left bottom right top
+      if {$layer in {M6 M7}} {
+        continue
+      }
+      set near 0
+      foreach window $windows {
+        lassign $window low_x low_y high_x high_y
+        if {$left >= $low_x && $bottom >= $low_y && $right <= $high_x && $top <= $high_y} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend off [format "%s %s %.2f x %.2f um at (%.2f, %.2f)" [$net getName] $layer \
+          [expr {($right - $left) / double([$block getDefUnits])}] [expr {($top - $bottom) / double([$block getDefUnits])}] \
+          [expr {$left / double([$block getDefUnits])}] [expr {$bottom / double([$block getDefUnits])}]]
+      }
+    }
+  }
+  return $off
+}
+
+# Pins and guides of every trunk net, by net name
+proc trunk_routes {} {
+  set routes {}
+  foreach net [trunk_nets] {
+    dict set routes [$net getName] [list [net_pin_boxes $net] [net_guides $net]]
+  }
+  return $routes
+}
+
+# Writes the kept guides back over those of the later routes. Stops if a trunk pin has moved since, since the kept
+# guides would then miss it. Returns the names of the nets whose guides had changed.
+proc restore_trunk_routes {routes} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set changed {}
+  dict for {name route} $routes {
+    lassign $route pins guides
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "trunk net $name is gone since the first global route"
+    }
+    if {[net_pin_boxes $net] ne $pins} {
+      fail "a pin of trunk net $name has moved since the first global route"
+    }
+    if {[net_guides $net] eq $guides} {
+      continue
+    }
+    lappend changed $name
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via left bottom right top congested term jumper
+      set new [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+        [odb::Rect $left $bottom $right $top] $congested]
+      $new setIsConnectedToTerm $term
+      $new setIsJumper $jumper
+    }
+    if {[net_guides $net] ne $guides} {
+      fail "the guides of trunk net $name could not be written back"
+    }
+  }
+  return $changed
+}

@@ -225,6 +225,15 @@ foreach net [$block getNets] {
   }
 }
 puts "trunk legs routed again: [llength $rerouted], M5 blocks under them: [llength $blocks], nets moved off M5: $crossing"
+# Their guides are new and are not replaced, so any part off M6 and M7 is listed here; the trunk layer check
+# after the final stage judges the wires.
+if {[llength $rerouted]} {
+  set off [trunk_guides_off_layer $rerouted]
+  puts "guides of the trunk legs routed again off M6 and M7: [llength $off]"
+  foreach line $off {
+    puts "  $line"
+  }
+}
 
 # Wires that end on a pin past its access points
 # The router leaves a wire split where a routing window ends. If the split lies on the M2 pin of a scan flop beyond

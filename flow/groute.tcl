@@ -16,6 +16,15 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set reports $build/reports
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
+# Trunk routes
+# The trunk keeps the guides of this first route to the end of the stage (see the trunk routes in the shared procedures).
+set off [trunk_guides_off_layer]
+if {[llength $off]} {
+  fail "the first global route takes the trunk off M6 and M7: [join $off {; }]"
+}
+set trunk_routes [trunk_routes]
+puts "trunk guides kept from the first route: [dict size $trunk_routes] nets, all on M6 and M7 outside pin access"
+
 # M5 under the trunk
 # The design is routed again around the blockage.
 set blocked 0
@@ -25,6 +34,11 @@ foreach box [block_m5_under_trunk [trunk_nets]] {
 }
 puts [format "M5 blocked under the trunk: %.1f um" [expr {$blocked / double([$block getDefUnits])}]]
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+set off [trunk_guides_off_layer]
+puts "trunk guides of this route off M6 and M7, replaced at the end of the stage: [llength $off]"
+foreach line $off {
+  puts "  $line"
+}
 grt::write_segments $build/7_groute.segments
 
 # Die, layers and macro blockages for the congestion picture
@@ -80,6 +94,15 @@ for {set round 2} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
 }
 puts [format "after repair: %d slew violations" [sta::max_slew_violation_count]]
+
+# Trunk routes written back
+# Parasitics at this stage still follow the later routes of these nets; the detailed router follows the guides.
+set changed [restore_trunk_routes $trunk_routes]
+puts "trunk guides written back: [llength $changed] of [dict size $trunk_routes] nets had changed ([join $changed {, }])"
+set off [trunk_guides_off_layer]
+if {[llength $off]} {
+  fail "trunk guides off M6 and M7 after they were written back: [join $off {; }]"
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
