@@ -239,10 +239,11 @@ proc restore_trunk_routes {routes} {
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
     }
-    foreach guide $guides {
+    # A net lists its guides newest first, so they are made again in reverse order.
+    foreach guide [lreverse $guides] {
       lassign $guide layer via left bottom right top congested term jumper
       set new [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
-        [odb::Rect $left $bottom $right $top] $congested]
+        [odb::new_Rect $left $bottom $right $top] $congested]
       $new setIsConnectedToTerm $term
       $new setIsJumper $jumper
     }
