@@ -45,7 +45,7 @@ define run
 @cat $(LOGS)/$(1).time
 endef
 
-.PHONY: all libs synth synth-hier floorplan scan pdn place cts groute congestion route eco final gds picture early check-floorplan scan-test signoff ci clean FORCE
+.PHONY: all libs synth synth-hier floorplan scan pdn place cts groute congestion route eco trunk final gds picture early check-floorplan scan-test signoff ci clean FORCE
 all: place picture
 
 # Automotive Liberty copies
@@ -152,8 +152,15 @@ $(BUILD)/8_eco.odb: $(STAMPS)/eco
 	@grep -E "repair:|router violations|routed again" $(LOGS)/eco.log
 	@cat $(BUILD)/reports/eco_summary.txt
 
+trunk: $(BUILD)/8_trunk.odb
+$(STAMPS)/trunk: flow/trunk.tcl $(FLOW_COMMON) $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$^,)
+$(BUILD)/8_trunk.odb: $(STAMPS)/trunk
+	$(call run,trunk,$(OPENROAD) flow/trunk.tcl)
+	@grep -E "^round" $(LOGS)/trunk.log
+
 final: $(BUILD)/final.odb
-$(STAMPS)/final: flow/finish.tcl $(FLOW_COMMON) $(BUILD)/8_eco.odb FORCE
+$(STAMPS)/final: flow/finish.tcl $(FLOW_COMMON) $(BUILD)/8_trunk.odb FORCE
 	$(call stamp,$^,)
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(call run,final,$(OPENROAD) flow/finish.tcl)

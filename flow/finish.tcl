@@ -1,7 +1,7 @@
 # Fill and final database of dmvd
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $threads
-read_db $build/8_eco.odb
+read_db $build/8_trunk.odb
 read_libs
 
 # Filler cells
