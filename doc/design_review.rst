@@ -5,7 +5,7 @@ The plan was reviewed before design work by engineers who had only the requireme
 and the plan. Each finding below is a case worked through the plan that broke it. A
 second review of the plan and the requirements added findings S1 to S4, and a review
 of the clock structure of run P7 added C1 to C4, and a review of the release 1.1
-hand-off added H1 and H2. The plan and the Interface document carry every fix marked
+hand-off added H1 and H2, and the trunk of release 1.2 added H3. The plan and the Interface document carry every fix marked
 adopted.
 
 .. list-table::
@@ -232,3 +232,23 @@ adopted.
        that orders its work by address repeats as well.
      - Two clean builds of release 1.2, compared stage by stage (record of release
        1.2).
+   * - H3
+     - Three trunk legs of release 1.2 left M6-M7 for 69.6 um. The global route stage
+       routes the design, blocks M5 under the trunk's M6 guides and routes it again.
+       The first route kept every trunk net on M6 and M7; the second took 14 guides of
+       ``clk_trunk_3_out``, ``clk_trunk_12_out`` and ``clk_trunk_15_out`` onto M3 and
+       M4, such as 47.3 um of M4 along the row of the trunk buffers, where M6 was full.
+       The router picks a net's path over all layers and assigns layers after, and the
+       clock layer range gives way where the net's layers are full along that path.
+       Once that was mended, the detailed router of the post-route stage put a 0.13 um
+       M5 jog into ``clk_trunk_6_out``, 2.2 um from its own pin but inside the M5
+       opening left for a neighbouring trunk buffer's pin.
+     - high
+     - Adopted. The global route stage keeps the trunk's guides from its first route,
+       stops if they leave M6-M7, and writes them back at the end of the stage. A trunk
+       stage after the post-route stage finds every trunk wire segment below M6 with an
+       end outside 1.5 um of the net's own pins, blocks that layer over it and routes
+       the net again.
+     - Both stages list what they find in their logs; our ``trunk_layers`` check on
+       every full run. The second global route of the release 1.3 run still lists the 14
+       guides, and its trunk stage the one jog.

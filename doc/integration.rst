@@ -47,7 +47,7 @@ from the constraints as read on the final database, and needs nothing from the s
 installation. The
 Liberty models carry ``VDD`` and ``VSS`` as supply pins and have no input drivers. The
 stages behind ``make views`` are ``libs``, ``synth``, ``floorplan``, ``scan``, ``pdn``,
-``place``, ``cts``, ``groute``, ``route``, ``eco``, ``final`` and ``gds``, with logs in
+``place``, ``cts``, ``groute``, ``route``, ``eco``, ``trunk``, ``final`` and ``gds``, with logs in
 ``build/dmvd/logs``. ``make ci`` is the test command and stops at placement.
 
 Memories in the GDS
@@ -289,7 +289,7 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2 passes it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       upper tree levels. R2 and R4 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
        13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
@@ -301,6 +301,22 @@ Automotive changes by script
        took the trunk from 6.54 um off M6-M7 (run P7) to 1.28 um on M5 (R1), and with
        the post-route blockage to 0.00 um (R2). R3 has 69.6 um off M6-M7 on three legs,
        whose global-route guides already lie on M3 and M4.
+   * - ``flow/groute.tcl``, trunk guides kept from the first route
+     - The second global route, around the M5 blockage, can take trunk guides off M6
+       and M7 where those layers are full. The stage keeps the first route's trunk
+       guides, stops if they leave M6-M7 outside pin access, and writes them back at
+       the end. No collateral changes; the stage's timing estimate still follows the
+       second route of those nets.
+     - The stage's log lists the guides that the second route took off M6-M7 (14 in R3
+       and R4) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
+       M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's.
+   * - ``flow/trunk.tcl``, trunk stage after the post-route stage
+     - Routes a trunk net again wherever its wire runs below M6 with an end outside
+       1.5 um of its own pins, with that layer blocked over the segment. The openings
+       of the M5 blockage around trunk pins let the router jog a neighbouring leg
+       there.
+     - R4: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, 0 router
+       violations, ``trunk_layers`` passes.
 
 Open
 ----

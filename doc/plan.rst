@@ -292,7 +292,11 @@ wires see the low resistance of the upper layers (about 12 ohm/um against 19 to 
 to M5). The detailed router has no layer range of its own for a net, and in run P6 it
 moved the trunk between M6 tracks with short jogs on M5. M5 is therefore blocked under
 the trunk's M6 guides, apart from 1.5 um around its pins, and the design is routed
-globally again around the blockage.
+globally again around the blockage. That second route can take trunk guides off M6 and
+M7 where those layers are full along a net's path, so the trunk keeps the guides of the
+first route, which are checked to lie on M6 and M7. After the post-route stage, a trunk
+stage routes a leg again wherever the detailed router still ran it below M6 away from
+its own pins, as it can inside the opening left around a neighbouring trunk pin.
 
 The tree builder makes the leaf trees below the branch buffers and the clock gates only,
 with every tree net listed, so the trunk stays as placed. The clock gates hang on their

@@ -137,3 +137,4 @@ DRC counts up to release 1.1 include the markers of the memories' streamed abstr
    r1_release
    r2_release
    r3_release
+   r4_release

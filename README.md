@@ -9,29 +9,34 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Routed dmvd](runs/final.png)
 
-The picture is the routed and filled layout of the release 1.2 run, with the flops
+The picture is the routed and filled layout of the release 1.3 run, with the flops
 coloured by unit: window banks at the north corners, candidate lists on the south edge,
 the search datapath between them. `runs/congestion.png` is its global-route congestion
 map.
 
-**Release 1.2 is commit `bde5643`. The block is not signed off.** The release 1.2 run built the
-block from a clean checkout of commit `e5fc43b` with an empty build folder and ran the
-whole sign-off in the modes func, shift and capture at SS, TT and FF. With the run's views
-and recorded figures committed (`bde5643`), `signoff run --release` on the same build
-gave SIGNOFF FAIL with 30 checks passed and only `faults` failed, on the pending fault `trunk_on_m5` (a release allows no open item); `rebuilt`, `record`, `drc`, `lvs` and every timing check passed (record `runs/r3_release.rst`). Every own check passed apart from `trunk_layers` and the retired macro pin check. The RTL is frozen at
-commit `e93f2b6`. Later commits change only documents, run records and own checks.
+**Release 1.3 is commit `f593e55`. The block is not signed off.** The release 1.3 run
+built the block from a clean checkout of commit `4e8edef` with an empty build folder up to
+the post-route stage, and continued that build at `191daef`, which adds the trunk stage;
+make redid the trunk stage, the final stage, the GDS and the views (record
+`runs/r4_release.rst`). With the run's views committed (`f593e55`) and an empty pending
+list, sign-off of that build is not part of this commit: the table below keeps release
+1.2's sign-off figures, apart from the trunk row, which is release 1.3's. `signoff run
+--release` was not run on it, so release 1.3 is not signed off. The whole clock trunk now lies on
+M6 and M7 (our `trunk_layers`: 0.00 um elsewhere), which was the one item that failed
+release 1.2. The RTL is frozen at commit `e93f2b6`.
 
-Two clean builds of `e5fc43b` in different folders at `THREADS=8` gave byte-identical
+Two clean builds of release 1.2's commit `e5fc43b` at `THREADS=8` gave byte-identical
 databases at every stage, the same final DEF and netlist, and the same LEF abstract and
-Liberty models, so a
-rebuild of the release on this machine gives the committed views. The GDS files differ
-only in the dates of their structure headers. This was shown on one machine and one thread
-count, and nothing else is claimed.
+Liberty models. The release 1.3 build repeated release 1.2's tree database byte for
+byte, and a second run of global route, detailed route, the post-route stage and the
+trunk stage at `THREADS=6` from that database gave the same databases. This was shown on
+one machine, and nothing else is claimed.
 
 ## Targets and results
 
 Figures come from the release 1.2 run (record `runs/r3_release.rst`), whose build inputs
-are those of commit `e5fc43b`. Timing is sign-off's, on extracted parasitics with
+are those of commit `e5fc43b`, apart from the trunk row, which comes from the release 1.3
+run (record `runs/r4_release.rst`). Timing is sign-off's, on extracted parasitics with
 propagated clocks.
 
 | Target | Limit | Result | Run | State |
@@ -47,7 +52,7 @@ propagated clocks.
 | Size | 96,000 cells | 89,653 placed cells (74,299 synthesized) | release 1.2 sign-off | met |
 | Insertion delay, all sinks | 350 ps | 312.4 ps SS, 210.7 ps FF | release 1.2 `clock_skew` | met |
 | Skew, all sinks | 80 ps | 67.6 ps SS, 44.2 ps FF | release 1.2 `clock_skew` | met |
-| Trunk on M6-M7 apart from pin access | all | 543.4 um M6, 597.6 um M7, but 55.47 um M4, 13.70 um M3, 0.27 um M5 and 0.11 um M2 on three legs | release 1.2 `trunk_layers` | not met (met in release 1.1) |
+| Trunk on M6-M7 apart from pin access | all | 602.3 um M6, 607.8 um M7, 0.00 um on other layers | release 1.3 `trunk_layers` (`make views`) | met |
 | 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.2 `sdc_readback` | met |
 | Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 80.7 ps data at SS, 50.6 ps clock | release 1.2 sign-off | met |
 | Gate-level bench on the final netlist | every run | all pass | release 1.2 sign-off | met |
@@ -59,18 +64,22 @@ propagated clocks.
 | Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.2 `tests/reset_x` | met |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.5%, branches 98.6%; mutant 94 caught only by `tests/whitebox` | sign-off, in CI | met |
 | Faults of the own checks | each turns its check to fail | 9 of 10; `trunk_on_m5` cannot show while `trunk_layers` fails | release 1.2 `--release` | open |
-| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.2 `make views` | met |
+| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.3 `make views` | met |
 | Repeatable build | two clean builds agree | every stage database, final DEF and views equal | release 1.2 and a second clean build | met |
 
 ## What is open
 
-- Trunk layers: three legs of the clock trunk leave M6 and M7 in the release 1.2 run,
-  `clk_trunk_3` for 49.6 um of M4, `clk_trunk_12` on M3 and `clk_trunk_15` on M4. The
-  global-route guides already put them there, although the flow routes clock nets on M6
-  and M7 only, and the cause was not found. Release 1.1 had 0.00 um off M6-M7 with
-  mirrored cells, so the fix for repeatability moved the placement enough to expose it.
-  `trunk_layers` fails, and so does the planted fault `trunk_on_m5`, whose check already
-  fails without it; `signoff/pending` lists that fault for this reason.
+- `signoff run --release` has not run on release 1.3, and the release build is not a
+  clean build of one commit from an empty folder: stages up to the post-route stage come
+  from the clean build of `4e8edef` and the rest from `191daef`. A clean build of the
+  current commit, `make signoff SIGNOFF_ARGS=--record` and then `--release` on it are
+  what signs the block off.
+- Trunk layers: release 1.2 had three legs off M6 and M7 (69.6 um). The second global
+  route, around the M5 blockage under the trunk, took their guides onto M3 and M4 where
+  M6 and M7 were full; the global route stage now keeps the trunk guides of its first
+  route. The post-route stage's router then jogged one leg on 0.13 um of M5 inside the
+  opening left around another trunk pin, and a trunk stage after the post-route stage
+  routes such a leg again. Release 1.3 has 0.00 um of the trunk off M6 and M7.
 - Hold at FF is +5.7 ps, the smallest margin of the block. The post-route stage repairs
   to 10 ps on estimated parasitics of its new buffers and lands short of that.
 - IR drop is 1.83% against 2%, so the SoC grid has little per rail left.
@@ -88,7 +97,7 @@ propagated clocks.
 - Releases 1.0 and 1.1 streamed the memories' LEF abstracts into their GDS as drawn
   metal, which gave their M4.S.2 and M4.W.5 markers, and listed both rules as faults of
   the sign-off command. That claim was wrong, and their GDS files must not be merged at
-  chip level. Release 1.2 carries the memories as phantom cells (Integration notes,
+  chip level. Releases 1.2 and 1.3 carry the memories as phantom cells (Integration notes,
   section Memories in the GDS).
 
 ## Using it
@@ -100,7 +109,7 @@ project's sign-off. Only its SIGNOFF PASS signs the block off.
 
     make ci          # the test command: bench, coverage, mutants, reset and whitebox tests, flow to placement, early checks
     make place       # synthesis, floorplan, scan flops, power grid, placement and scan stitching
-    make gds         # clock trees, global and detailed routing, post-route repair, fill and the GDS
+    make gds         # clock trees, global and detailed routing, post-route repair, trunk stage, fill and the GDS
     make views       # hand-off views into build/dmvd/views, each read back
     make signoff     # everything above, then signoff and the project's own checks (SIGNOFF_ARGS=--record to record)
     make check-clock-skew, check-trunk, check-paths, ...   # one own check on the built database
@@ -119,10 +128,10 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | Unit and own tests | `tests/loop`, `tests/reset_x`, `tests/scan`, `tests/whitebox`, `tests/faults` | `make check-loop`, `check-reset`, `check-scan`, `check-whitebox`; faults by sign-off |
 | Constraints by mode | `constraints/` (func, shift, capture) | |
 | Flow scripts, one per stage | `flow/` | `make place`, `make gds` |
-| Automotive scripts | `scripts/automotive/liberty_slew.py`, derates in `constraints/common.sdc`, clock layer rule in `flow/groute.tcl` | `make libs`, each stage |
+| Automotive scripts | `scripts/automotive/liberty_slew.py`, derates in `constraints/common.sdc`, clock layer rule and kept trunk guides in `flow/groute.tcl`, trunk stage `flow/trunk.tcl` | `make libs`, each stage |
 | GDS, netlists, SPEF, standalone SDC | `build/dmvd/views/` | `make views` |
 | LEF abstract and Liberty models at SS, TT, FF | `views/` (generated, held to the build by sign-off's `rebuilt`) | `make views` |
-| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r3_release.rst` | `make trunk-report` |
+| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r4_release.rst` | `make trunk-report` |
 | Documents | `doc/` (plan, interface, integration notes, design review) | |
 | Sign-off configuration and open items | `signoff/` | `make signoff` |
 | Run table, records, pictures | `runs/` | `make signoff` draws the pictures |
@@ -141,4 +150,4 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | plan, interface specification, integration notes and design review |
 | runs/ | run table, run records and the layout picture |
-| views/ | LEF abstract and Liberty models of the release 1.2 run, generated by `make views` |
+| views/ | LEF abstract and Liberty models of the release 1.3 run, generated by `make views` |
