@@ -9,11 +9,13 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.2 run (record ``runs/r3_release.rst``). Runs P6, P7, release
-1.0 (R1) and release 1.1 (R2) are earlier passes, kept for comparison, and R3 is
-release 1.2. Two clean builds of the release run's commit gave the same final database
-and the same views at ``THREADS=8`` on one machine, so an integrator who rebuilds the
-block there gets the committed models.
+database of the release 1.3 run (record ``runs/r4_release.rst``). Runs P6, P7, release
+1.0 (R1), release 1.1 (R2) and release 1.2 (R3) are earlier passes, kept for comparison,
+and R4 is release 1.3. Two clean builds of release 1.2's commit gave the same final
+database and the same views at ``THREADS=8`` on one machine. The release 1.3 build
+repeated release 1.2's tree database, and its later stages repeated at ``THREADS=6``,
+but it was continued at a later commit after its post-route stage and is no clean build
+of one commit (record of release 1.3).
 
 Views
 -----
@@ -64,7 +66,7 @@ and held the block's metal to spacing and shorts against them.
 ``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
 writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
 placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
-of the release 1.2 run.
+of the release 1.3 run, equal to that of release 1.2.
 
 =======================  ===================  ========  ========  ===========
 Instance                 Master               x (um)    y (um)    Orientation
@@ -137,9 +139,10 @@ The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 p
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.2 give 230.0 to 297.3 ps at SS and 158.9 to
-199.2 ps at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both
-edges and their tables), and 47.2 to 58.5 ps and 31.8 to 40.9 ps for ``clk_reg``. The spine must be balanced against the views that are integrated, since
+The committed models of release 1.3 give 230.6 to 300.2 ps at SS and 159.4 to
+200.3 ps at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both
+edges and their tables), and 47.2 to 58.4 ps and 31.8 to 40.9 ps for ``clk_reg``
+(release 1.2: 230.0 to 297.3 ps and 158.9 to 199.2 ps for ``clk_core``). The spine must be balanced against the views that are integrated, since
 each run's tree differs (run P6's models gave 275.6 to 348.7 ps at SS). The clock pins
 load 3.18 fF (``clk_core``) and 4.54 fF (``clk_reg``) in the SS model.
 
@@ -160,7 +163,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.2 (equal to run P6's):
+Pin sides and port budgets, abstract of release 1.3 (equal to those of release 1.2 and run P6):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -183,7 +186,7 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of release 1.2 has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
+y = 2.1 to 165.8 um. The abstract of release 1.3, equal to that of release 1.2, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
 Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
 shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
