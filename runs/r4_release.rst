@@ -115,5 +115,50 @@ Own checks
    M7           607.81         0.00        0            0
    PASS trunk_layers
 
+The other own checks ran as make targets on the same build, after sign-off's
+extraction: ``slvt_share`` (6.77% SLVT), ``outline``, ``clock_skew`` (``clk_core``
+insertion 315.3 ps at SS and 211.7 ps at FF, skew 69.7 and 44.7 ps), ``worst_paths``,
+``sdc_readback`` (1.09, 90 ps and 60 ps in all nine), the decision-loop test, the
+whitebox test (12 runs), the reset tests on the RTL and ``final.v``, and the scan flush
+of all eight chains (642 s of simulation): all passed.
+
 The views read back: setup and hold of the standalone SDC files in OpenSTA on the view
 SPEF files were, in func, +200.3 / +32.7 ps at SS and +387.9 / +5.8 ps at FF.
+
+Worst paths
+-----------
+
+``make check-paths`` on the final database and sign-off's extraction of it. As in release 1.2,
+the ten worst setup paths run from the search controller's state to the bank read address
+registers of the top level, and the ten worst hold paths end on scan inputs in ``u_search``.
+
+.. code-block:: text
+
+   Worst 10 setup paths, mode func, corner SS
+   rank  slack  check  depth  arrival  launch  macro   data  capture  start unit  start point                         end unit  end point
+      1  200.3  setup     22   1237.0   295.8    0.0  941.2    237.6  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[54]_reg/D
+      2  200.4  setup     22   1236.9   295.8    0.0  941.1    237.8  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[70]_reg/D
+      3  201.0  setup     22   1236.4   295.8    0.0  940.6    237.7  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[62]_reg/D
+      4  201.6  setup     22   1235.7   295.8    0.0  939.9    237.8  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[86]_reg/D
+      5  206.9  setup     23   1236.1   295.8    0.0  940.3    235.9  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[63]_reg/D
+      6  214.5  setup     22   1230.2   295.8    0.0  934.4    237.2  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[78]_reg/D
+      7  216.0  setup     23   1227.0   295.8    0.0  931.3    236.1  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[55]_reg/D
+      8  216.2  setup     23   1221.0   295.8    0.0  925.2    237.4  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[53]_reg/D
+      9  216.8  setup     23   1226.5   295.8    0.0  930.8    236.2  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[79]_reg/D
+     10  216.9  setup     23   1220.4   295.8    0.0  924.6    237.7  u_search    u_search.ctrl.sub_state[10]_reg/QN  top       bank_rd_addr[61]_reg/D
+
+   Worst 10 hold paths, corner FF, modes func, shift and capture
+   Where other modes reach the same slack at an end point, they are named too.
+   rank  slack  check  mode          depth  arrival  launch  macro  data  capture  start unit  start point                      end unit     end point
+      1    5.8  hold   func+capture      2    211.8   158.0    0.0  53.8    201.1  u_search    u_search.choose.cost[4]_reg/QN   u_search     u_search.ctrl.inc_cost[5]_reg/SI
+      2    5.9  hold   func+capture      2    211.8   158.0    0.0  53.9    200.5  u_search    u_search.choose.cost[6]_reg/QN   u_search     u_search.ctrl.inc_cost[6]_reg/SI
+      3    6.5  hold   func+capture      2    212.4   158.2    0.0  54.2    200.5  u_search    u_search.choose.cost[10]_reg/QN  u_search     u_search.ctrl.inc_cost[10]_reg/SI
+      4    6.7  hold   func+capture      2    212.9   157.4    0.0  55.5    201.1  u_search    u_search.choose.cost[44]_reg/QN  u_search     u_search.ctrl.div_minus[19]_reg/SI
+      5    6.9  hold   func+capture      2    212.8   157.9    0.0  54.8    200.5  u_search    u_search.choose.cost[0]_reg/QN   u_search     u_search.ctrl.inc_cost[4]_reg/SI
+      6    7.2  hold   func+capture      2    214.1   158.3    0.0  55.8    201.7  u_search    u_search.choose.cost[65]_reg/QN  u_search     u_search.ctrl.div_plus[18]_reg/SI
+      7    7.5  hold   func+capture      4    224.9   164.6    0.0  60.3    201.6  port        scan_in[3]                       u_cand_unit  u_cand_unit.place0[40]_reg/SI
+      8    7.7  hold   func+capture      2    212.8   157.3    0.0  55.5    200.5  u_search    u_search.choose.cost[37]_reg/QN  u_search     u_search.ctrl.div_plus[6]_reg/SI
+      9    7.8  hold   func+capture      2    213.6   157.6    0.0  56.1    200.9  u_search    u_search.choose.cost[60]_reg/QN  u_search     u_search.ctrl.div_minus[20]_reg/SI
+     10    8.2  hold   func+capture      2    213.4   157.7    0.0  55.7    200.6  u_search    u_search.choose.cost[43]_reg/QN  u_search     u_search.ctrl.div_minus[23]_reg/SI
+
+   PASS worst_paths
