@@ -98,6 +98,22 @@ Stages
      - about 40 min
      - all read back, 14 phantom instances at their DEF places
 
+Sign-off
+--------
+
+``signoff run signoff/dmvd.toml --record -j 12`` ran alone on the build at ``f593e55``.
+Before this record was written, every check it had finished passed: ``lock``,
+``rebuilt`` (4 of 4, the committed views equal the build's), ``size``, ``structure``,
+``design``, ``bench``,
+``coverage``, ``mutants`` (survivor 94 noted, as before), ``equiv``, ``rtl``,
+``gatesim``, ``crossings``, ``placement``, ``grid``, ``power``, ``macros``,
+``parasitics``, ``electrical``, ``slack`` (63 of 63), ``exceptions``, ``clocks``,
+``corners``, ``constrained``, ``sdc``, ``drc`` (0 markers on 89 of 442 windows, memories
+as black boxes), ``lvs`` (7 of 7), ``routing`` (6 of 6), ``ir`` and ``goals``;
+``frozen``, ``antenna`` and ``levels`` were not applicable. ``faults`` had not finished,
+so the run has no verdict, its figures were not recorded, and ``runs/signoff.csv`` still
+holds release 1.2's. This is not a sign-off of release 1.3.
+
 Own checks
 ----------
 

@@ -19,8 +19,10 @@ built the block from a clean checkout of commit `4e8edef` with an empty build fo
 the post-route stage, and continued that build at `191daef`, which adds the trunk stage;
 make redid the trunk stage, the final stage, the GDS and the views (record
 `runs/r4_release.rst`). With the run's views committed (`f593e55`) and an empty pending
-list, sign-off of that build is not part of this commit: the table below keeps release
-1.2's sign-off figures, apart from the trunk row, which is release 1.3's. `signoff run
+list, `signoff run --record` on that build had passed every check it had finished, all
+but `faults`, when the time for this release ran out, so it has no verdict and recorded
+no figures. The table below keeps release 1.2's sign-off figures, apart from the trunk
+row, which is release 1.3's; every own check passed on the release 1.3 build. `signoff run
 --release` was not run on it, so release 1.3 is not signed off. The whole clock trunk now lies on
 M6 and M7 (our `trunk_layers`: 0.00 um elsewhere), which was the one item that failed
 release 1.2. The RTL is frozen at commit `e93f2b6`.
