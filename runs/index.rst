@@ -121,9 +121,12 @@ for, P6 is P5 with supply stacks of four cuts, P7 is P6 with a faster clock tree
 release runs are the clean builds of releases 1.0, 1.1 and 1.2 (records below). Release
 1.1 keeps the whole trunk on M6 and M7 and repairs hold to a 10 ps margin after routing.
 Release 1.2 streams the memories as phantom cells, which closes DRC, and repeats exactly
-from a clean build, but three trunk legs leave M6 and M7 again. ``final.png`` and
-``congestion.png`` are the pictures of the release 1.2 run, and ``signoff.csv`` holds its
-main figures as ``signoff run --record`` wrote them, for the record check of later runs.
+from a clean build, but three trunk legs leave M6 and M7 again. Release 1.3 keeps
+the global route's first trunk guides and adds a trunk stage, and its whole trunk lies on
+M6 and M7; its recording sign-off run did not finish, so it has no row (record below).
+``final.png`` and ``congestion.png`` are the pictures of the release 1.3 run, and
+``signoff.csv`` holds the main figures of the release 1.2 run as ``signoff run --record``
+wrote them, for the record check of later runs.
 DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
