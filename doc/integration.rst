@@ -324,15 +324,14 @@ Automotive changes by script
 Open
 ----
 
-The block is not signed off. ``signoff run --release`` on the release 1.2 build, with the
-run's views committed, gave SIGNOFF FAIL with 30 checks passed and only ``faults``
-failed, on the planted trunk fault that cannot show while the trunk itself fails its own
-check. DRC, LVS and every timing check passed.
+The block is not signed off. ``signoff run --release`` on the release 1.2 build gave
+SIGNOFF FAIL, only on the planted trunk fault that could not show while the trunk itself
+failed its own check. Release 1.3 (R4) keeps the whole trunk on M6 and M7 and passes
+every own check, but ``signoff run --release`` has not run on it, its recording run has
+no verdict (it passed every check it finished, all but ``faults``), and its build is not
+a clean build of one commit (record of release 1.3).
 
-- Trunk layers: three legs of the clock trunk leave M6 and M7 in R3 (55.47 um on M4,
-  13.70 um on M3, 0.27 um on M5, 0.11 um on M2). The SoC clock spine is not affected,
-  but the requirement of a trunk on M6 and M7 is not met by this layout, and ``signoff/pending``
-  lists it with its planted fault.
+- Trunk layers: R3 had three legs off M6 and M7 (69.6 um); R4 has 0.00 um there.
 - Hold is +5.7 ps at FF (R3), the smallest margin of the block.
 - IR drop is 1.83% on ``VDD`` against 2%, which leaves the SoC grid little.
 - Sign-off counts mutant 94 as a survivor. It changes no behaviour at the ports, and
