@@ -250,5 +250,6 @@ adopted.
        end outside 1.5 um of the net's own pins, blocks that layer over it and routes
        the net again.
      - Both stages list what they find in their logs; our ``trunk_layers`` check on
-       every full run. The second global route of the release 1.3 run still lists the 14
-       guides, and its trunk stage the one jog.
+       every full run. The second global routes of the release 1.3 and 1.4 runs still list
+       the 14 guides, and their trunk stages the one jog; ``trunk_layers`` passes on
+       both.

@@ -9,13 +9,12 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.3 run (record ``runs/r4_release.rst``). Runs P6, P7, release
-1.0 (R1), release 1.1 (R2) and release 1.2 (R3) are earlier passes, kept for comparison,
-and R4 is release 1.3. Two clean builds of release 1.2's commit gave the same final
-database and the same views at ``THREADS=8`` on one machine. The release 1.3 build
-repeated release 1.2's tree database, and its later stages repeated at ``THREADS=6``,
-but it was continued at a later commit after its post-route stage and is no clean build
-of one commit (record of release 1.3).
+database of the release 1.4 run (record ``runs/r5_release.rst``) and are byte-identical
+to those of release 1.3. Runs P6, P7, release 1.0 (R1), release 1.1 (R2), release 1.2
+(R3) and release 1.3 (R4) are earlier passes, kept for comparison, and R5 is release
+1.4, the signed-off release. Two clean builds of release 1.2's commit gave the same final
+database and the same views at ``THREADS=8`` on one machine, and the release 1.4 build,
+a clean build of one commit, repeated the release 1.3 build at every stage.
 
 Views
 -----
@@ -66,7 +65,7 @@ and held the block's metal to spacing and shorts against them.
 ``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
 writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
 placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
-of the release 1.3 run, equal to that of release 1.2.
+of the release 1.4 run, equal to that of releases 1.2 and 1.3.
 
 =======================  ===================  ========  ========  ===========
 Instance                 Master               x (um)    y (um)    Orientation
@@ -117,36 +116,40 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  SS      R1       263.7 ps         228.5 ps       307.7 ps
 ``clk_core``  SS      R2       263.8 ps         228.1 ps       307.8 ps
 ``clk_core``  SS      R3       262.1 ps         227.8 ps       312.4 ps
+``clk_core``  SS      R5       264.7 ps         228.4 ps       315.3 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
 ``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
 ``clk_core``  FF      R2       179.4 ps         156.1 ps       209.7 ps
 ``clk_core``  FF      R3       179.5 ps         155.2 ps       210.7 ps
+``clk_core``  FF      R5       180.2 ps         155.8 ps       211.7 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
 ``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
 ``clk_reg``   SS      R2       68.1 ps          54.6 ps        80.3 ps
 ``clk_reg``   SS      R3       66.4 ps          57.1 ps        77.7 ps
+``clk_reg``   SS      R5       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
 ``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
 ``clk_reg``   FF      R2       44.9 ps          33.9 ps        53.7 ps
 ``clk_reg``   FF      R3       41.7 ps          35.6 ps        49.5 ps
+``clk_reg``   FF      R5       41.7 ps          35.6 ps        49.5 ps
 ============  ======  =======  ===============  =============  ===========
 
 The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1),
-9.9 ps (R2) and 13.2 ps (R3) of the mean at SS, against a limit of 62.5 ps.
+9.9 ps (R2), 13.2 ps (R3) and 12.1 ps (R5) of the mean at SS, against a limit of 62.5 ps.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.3 give 230.6 to 300.2 ps at SS and 159.4 to
+The committed models of release 1.4, equal to those of release 1.3, give 230.6 to 300.2 ps at SS and 159.4 to
 200.3 ps at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both
 edges and their tables), and 47.2 to 58.4 ps and 31.8 to 40.9 ps for ``clk_reg``
 (release 1.2: 230.0 to 297.3 ps and 158.9 to 199.2 ps for ``clk_core``). The spine must be balanced against the views that are integrated, since
 each run's tree differs (run P6's models gave 275.6 to 348.7 ps at SS). The clock pins
 load 3.18 fF (``clk_core``) and 4.54 fF (``clk_reg``) in the SS model.
 
-The smallest hold margin inside the block is +5.7 ps at FF (R3), on scan inputs of
+The smallest hold margin inside the block is +5.8 ps at FF (R5), on scan inputs of
 neighbouring flops in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
 worse than the block's own sign-off, so a chip-level hold miss of that size inside
 ``dmvd`` should be read against this figure first.
@@ -163,7 +166,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.3 (equal to those of release 1.2 and run P6):
+Pin sides and port budgets, abstract of release 1.4 (equal to those of releases 1.2 and 1.3 and run P6):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -186,7 +189,7 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of release 1.3, equal to that of release 1.2, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
+y = 2.1 to 165.8 um. The abstract of release 1.4, equal to those of releases 1.2 and 1.3, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
 Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
 shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
@@ -204,13 +207,15 @@ P7   1.80%         1.81%         109.4 mW
 R1   1.81%         1.66%         109.3 mW
 R2   1.81%         1.65%         109.4 mW
 R3   1.83%         1.60%         109.4 mW
+R5   1.83%         1.59%         109.4 mW
 ===  ============  ============  ===============
 
-R1, R2 and R3 are the release 1.0, 1.1 and 1.2 runs.
+R1, R2, R3 and R5 are the release 1.0, 1.1, 1.2 and 1.4 runs; the release 1.3 run (R4)
+recorded no sign-off figures.
 
 The drop of the SoC grid down to the straps adds to these figures. If the SoC holds the
-whole path to 2%, its own grid may drop about 0.17% on ``VDD`` and 0.40% on ``VSS`` at
-the block with the release 1.2 layout.
+whole path to 2%, its own grid may drop about 0.17% on ``VDD`` and 0.41% on ``VSS`` at
+the block with the release 1.4 layout.
 
 Resets
 ------
@@ -256,7 +261,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7, R1, R2 and R3), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1, R2, R3 and R5), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -282,8 +287,8 @@ Automotive changes by script
        SRAM cells 1.19 and 0.85, 90 ps maximum transition on the design and 60 ps on
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
-       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2
-       and R3).
+       corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2,
+       R3 and R5).
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
    * - ``flow/groute.tcl``, ``set_routing_layers -clock M6-M7``, repeated in
@@ -292,7 +297,7 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2 and R4 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       upper tree levels. R2, R4 and R5 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
        13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
@@ -310,31 +315,30 @@ Automotive changes by script
        guides, stops if they leave M6-M7 outside pin access, and writes them back at
        the end. No collateral changes; the stage's timing estimate still follows the
        second route of those nets.
-     - The stage's log lists the guides that the second route took off M6-M7 (14 in R3
-       and R4) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
-       M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's.
+     - The stage's log lists the guides that the second route took off M6-M7 (14 in R3,
+       R4 and R5) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
+       M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's and R5's.
    * - ``flow/trunk.tcl``, trunk stage after the post-route stage
      - Routes a trunk net again wherever its wire runs below M6 with an end outside
        1.5 um of its own pins, with that layer blocked over the segment. The openings
        of the M5 blockage around trunk pins let the router jog a neighbouring leg
        there.
-     - R4: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, 0 router
-       violations, ``trunk_layers`` passes.
+     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, 0
+       router violations, ``trunk_layers`` passes.
 
 Open
 ----
 
-The block is not signed off. ``signoff run --release`` on the release 1.2 build gave
-SIGNOFF FAIL, only on the planted trunk fault that could not show while the trunk itself
-failed its own check. Release 1.3 (R4) keeps the whole trunk on M6 and M7 and passes
-every own check, but ``signoff run --release`` has not run on it, its recording run has
-no verdict (it passed every check it finished, all but ``faults``), and its build is not
-a clean build of one commit (record of release 1.3).
+Release 1.4 (R5) is signed off: ``make signoff SIGNOFF_ARGS=--release`` on its clean
+build gave SIGNOFF PASS and passed every own check (record of release 1.4). Its
+recording sign-off run was made on the release 1.3 build, which the release 1.4 build
+repeats byte for byte. What remains are margins and known weaknesses:
 
-- Trunk layers: R3 had three legs off M6 and M7 (69.6 um); R4 has 0.00 um there.
-- Hold is +5.7 ps at FF (R3), the smallest margin of the block.
+- Hold is +5.8 ps at FF (R5), the smallest margin of the block.
 - IR drop is 1.83% on ``VDD`` against 2%, which leaves the SoC grid little.
 - Sign-off counts mutant 94 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.
+- DRC ran on the 89 windows of 442 that sign-off draws, with the memories as black
+  boxes; the chip-level merge checks the whole die with the memories' own layout.
 - The GDS files of releases 1.0 and 1.1 carry the memories' abstracts as drawn metal and
   must not be merged (section Memories in the GDS).

@@ -109,6 +109,15 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 0
      - 89,653
      - 12,361 um2
+   * - Release 1.4
+     - GDS, views and full sign-off
+     - +200.3 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 89,696
+     - 12,364 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -124,9 +133,11 @@ Release 1.2 streams the memories as phantom cells, which closes DRC, and repeats
 from a clean build, but three trunk legs leave M6 and M7 again. Release 1.3 keeps
 the global route's first trunk guides and adds a trunk stage, and its whole trunk lies on
 M6 and M7; its recording sign-off run did not finish, so it has no row (record below).
-``final.png`` and ``congestion.png`` are the pictures of the release 1.3 run, and
-``signoff.csv`` holds the main figures of the release 1.2 run as ``signoff run --record``
-wrote them, for the record check of later runs.
+Release 1.4 is a clean build of the same flow, byte-identical to the release 1.3 build,
+with the figures of a recording sign-off run (record below). ``final.png`` and
+``congestion.png`` are the pictures of the release 1.3 run, which the release 1.4 build
+drew again from the same final database, and ``signoff.csv`` holds the main figures of
+release 1.4 as ``signoff run --record`` wrote them, for the record check of later runs.
 DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
@@ -141,3 +152,4 @@ DRC counts up to release 1.1 include the markers of the memories' streamed abstr
    r2_release
    r3_release
    r4_release
+   r5_release

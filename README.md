@@ -9,82 +9,74 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Routed dmvd](runs/final.png)
 
-The picture is the routed and filled layout of the release 1.3 run, with the flops
-coloured by unit: window banks at the north corners, candidate lists on the south edge,
-the search datapath between them. `runs/congestion.png` is its global-route congestion
-map.
+The picture is the routed and filled layout of the release 1.4 run (equal to that of
+release 1.3), with the flops coloured by unit: window banks at the north corners,
+candidate lists on the south edge, the search datapath between them.
+`runs/congestion.png` is its global-route congestion map.
 
-**Release 1.3 is commit `f593e55`. The block is not signed off.** The release 1.3 run
-built the block from a clean checkout of commit `4e8edef` with an empty build folder up to
-the post-route stage, and continued that build at `191daef`, which adds the trunk stage;
-make redid the trunk stage, the final stage, the GDS and the views (record
-`runs/r4_release.rst`). With the run's views committed (`f593e55`) and an empty pending
-list, `signoff run --record` on that build had passed every check it had finished, all
-but `faults`, when the time for this release ran out, so it has no verdict and recorded
-no figures. The table below keeps release 1.2's sign-off figures, apart from the trunk
-row, which is release 1.3's; every own check passed on the release 1.3 build. `signoff run
---release` was not run on it, so release 1.3 is not signed off. The whole clock trunk now lies on
-M6 and M7 (our `trunk_layers`: 0.00 um elsewhere), which was the one item that failed
-release 1.2. The RTL is frozen at commit `e93f2b6`.
+**Release 1.4 is commit `ce398a8`. It is signed off: `make signoff SIGNOFF_ARGS=--release`
+at that commit gave SIGNOFF PASS and passed all eleven own checks.** The release 1.4 run
+built the block from a clean clone of commit `6f4d056` with an empty build folder at
+`THREADS=8` (record `runs/r5_release.rst`). Its views are byte-identical to those of
+release 1.3, and `ce398a8` adds the figures of the recording sign-off run. That run was
+made on the release 1.3 build, whose every stage database, final DEF and netlist, GDS
+(apart from its dates) and views equal this build's; the release run's `record` check
+compared them and passed. The whole clock trunk lies on M6 and M7 (our `trunk_layers`:
+0.00 um elsewhere), and the pending list is empty. The RTL is frozen at commit `e93f2b6`.
 
 Two clean builds of release 1.2's commit `e5fc43b` at `THREADS=8` gave byte-identical
 databases at every stage, the same final DEF and netlist, and the same LEF abstract and
-Liberty models. The release 1.3 build repeated release 1.2's tree database byte for
-byte, and a second run of global route, detailed route, the post-route stage and the
-trunk stage at `THREADS=6` from that database gave the same databases. This was shown on
-one machine, and nothing else is claimed.
+Liberty models. The release 1.4 build repeated the release 1.3 build byte for byte at
+every stage, and both repeated release 1.2's tree database. This was shown on one
+machine, and nothing else is claimed.
 
 ## Targets and results
 
-Figures come from the release 1.2 run (record `runs/r3_release.rst`), whose build inputs
-are those of commit `e5fc43b`, apart from the trunk row, which comes from the release 1.3
-run (record `runs/r4_release.rst`). Timing is sign-off's, on extracted parasitics with
+Figures come from the release 1.4 run (record `runs/r5_release.rst`), whose build inputs
+are those of commit `ce398a8`. Timing is sign-off's, on extracted parasitics with
 propagated clocks.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +209.6 ps (TT +339.1, FF +388.5) | release 1.2 sign-off | met |
-| Hold, all modes | 0 | +21.2 ps SS, +14.1 ps TT, +5.7 ps FF | release 1.2 sign-off | met |
-| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,077 ps at SS | release 1.2 sign-off | met |
+| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +200.3 ps (TT +337.0, FF +388.9) | release 1.4 sign-off | met |
+| Hold, all modes | 0 | +32.7 ps SS, +17.4 ps TT, +5.8 ps FF | release 1.4 sign-off | met |
+| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,078 ps at SS | release 1.4 sign-off | met |
 | 16x16 CU with the window resident | 350 cycles | 348 | bench `test=workload` | met |
 | Worst-case 64x64 CTU, window load included | 6,400 cycles | 5,607 | bench `test=workload` | met |
 | Decision loop, last row read to next pass's first read | 11 cycles | 11 | `tests/loop/run.sh` | met |
-| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.09% | release 1.2 `outline` | met, fixed at freeze |
-| SLVT share | 28% of cells | 6.77% of 89,653 | release 1.2 `slvt_share` | met |
-| Size | 96,000 cells | 89,653 placed cells (74,299 synthesized) | release 1.2 sign-off | met |
-| Insertion delay, all sinks | 350 ps | 312.4 ps SS, 210.7 ps FF | release 1.2 `clock_skew` | met |
-| Skew, all sinks | 80 ps | 67.6 ps SS, 44.2 ps FF | release 1.2 `clock_skew` | met |
-| Trunk on M6-M7 apart from pin access | all | 602.3 um M6, 607.8 um M7, 0.00 um on other layers | release 1.3 `trunk_layers` (`make views`) | met |
-| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.2 `sdc_readback` | met |
-| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 80.7 ps data at SS, 50.6 ps clock | release 1.2 sign-off | met |
-| Gate-level bench on the final netlist | every run | all pass | release 1.2 sign-off | met |
-| Static IR drop | 2% per rail | 1.83% VDD (12.8 mV), 1.60% VSS | release 1.2 sign-off | met |
-| Power on the workload at TT | estimate | 109.4 mW, 84.1 mW of it in the macros | release 1.2 sign-off | |
-| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers, memories as black boxes drawn as their LEF pins | release 1.2 sign-off | met |
-| DRC | 0 beyond a stock block | 0 on 89 of 442 windows; 0 on the draws `--seed 4` and `5` | release 1.2 sign-off | met |
-| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.2 `tests/scan` | met |
-| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.2 `tests/reset_x` | met |
+| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.09% | release 1.4 `outline` | met, fixed at freeze |
+| SLVT share | 28% of cells | 6.77% of 89,696 | release 1.4 `slvt_share` | met |
+| Size | 96,000 cells | 89,696 placed cells (74,299 synthesized) | release 1.4 sign-off | met |
+| Insertion delay, all sinks | 350 ps | 315.3 ps SS, 211.7 ps FF | release 1.4 `clock_skew` | met |
+| Skew, all sinks | 80 ps | 69.7 ps SS, 44.7 ps FF | release 1.4 `clock_skew` | met |
+| Trunk on M6-M7 apart from pin access | all | 602.3 um M6, 607.8 um M7, 0.00 um on other layers | release 1.4 `trunk_layers` (`make views`) | met |
+| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.4 `sdc_readback` | met |
+| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 83.0 ps data at SS, 50.7 ps clock | release 1.4 sign-off | met |
+| Gate-level bench on the final netlist | every run | all pass | release 1.4 sign-off | met |
+| Static IR drop | 2% per rail | 1.83% VDD (12.8 mV), 1.59% VSS | release 1.4 sign-off | met |
+| Power on the workload at TT | estimate | 109.4 mW, 84.1 mW of it in the macros | release 1.4 sign-off | |
+| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers, memories as black boxes drawn as their LEF pins | release 1.4 sign-off | met |
+| DRC | 0 beyond a stock block | 0 on 89 of 442 windows (release 1.2 also on the draws `--seed 4` and `5`) | release 1.4 sign-off | met |
+| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.4 `tests/scan` | met |
+| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.4 `tests/reset_x` | met |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.5%, branches 98.6%; mutant 94 caught only by `tests/whitebox` | sign-off, in CI | met |
-| Faults of the own checks | each turns its check to fail | 9 of 10; `trunk_on_m5` cannot show while `trunk_layers` fails | release 1.2 `--release` | open |
-| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.3 `make views` | met |
-| Repeatable build | two clean builds agree | every stage database, final DEF and views equal | release 1.2 and a second clean build | met |
+| Faults of the own checks | each turns its check to fail | 10 of 10 | release 1.4 `--release` | met |
+| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.4 `make views` | met |
+| Repeatable build | two clean builds agree | every stage database, final DEF and views equal | release 1.2 and a second clean build; release 1.4 and the release 1.3 build | met |
 
 ## What is open
 
-- `signoff run --release` has not run on release 1.3, and the release build is not a
-  clean build of one commit from an empty folder: stages up to the post-route stage come
-  from the clean build of `4e8edef` and the rest from `191daef`. A clean build of the
-  current commit, `make signoff SIGNOFF_ARGS=--record` and then `--release` on it are
-  what signs the block off.
-- Trunk layers: release 1.2 had three legs off M6 and M7 (69.6 um). The second global
-  route, around the M5 blockage under the trunk, took their guides onto M3 and M4 where
-  M6 and M7 were full; the global route stage now keeps the trunk guides of its first
-  route. The post-route stage's router then jogged one leg on 0.13 um of M5 inside the
-  opening left around another trunk pin, and a trunk stage after the post-route stage
-  routes such a leg again. Release 1.3 has 0.00 um of the trunk off M6 and M7.
-- Hold at FF is +5.7 ps, the smallest margin of the block. The post-route stage repairs
+Nothing that the specification or sign-off requires. These are the weaknesses that
+remain:
+
+- Hold at FF is +5.8 ps, the smallest margin of the block. The post-route stage repairs
   to 10 ps on estimated parasitics of its new buffers and lands short of that.
 - IR drop is 1.83% against 2%, so the SoC grid has little per rail left.
+- The record in `runs/signoff.csv` was written by `signoff run --record` on the release
+  1.3 build, which is byte-identical to the release 1.4 build, and not in the release
+  1.4 build's own folder; the release run compared its figures with it and passed.
+- DRC ran on the 89 of 442 windows that sign-off draws, with the memories as black boxes
+  drawn as their LEF pins, not on the whole die.
 - The post-route stage clears, before its single detailed route, every net whose wire is
   split on a routing-window line over a pin part without an access track, which is what
   stopped the router with DRT-1231 before. The fix is in the post-route stage and not at
@@ -99,7 +91,7 @@ propagated clocks.
 - Releases 1.0 and 1.1 streamed the memories' LEF abstracts into their GDS as drawn
   metal, which gave their M4.S.2 and M4.W.5 markers, and listed both rules as faults of
   the sign-off command. That claim was wrong, and their GDS files must not be merged at
-  chip level. Releases 1.2 and 1.3 carry the memories as phantom cells (Integration notes,
+  chip level. Releases 1.2 to 1.4 carry the memories as phantom cells (Integration notes,
   section Memories in the GDS).
 
 ## Using it
@@ -133,7 +125,7 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | Automotive scripts | `scripts/automotive/liberty_slew.py`, derates in `constraints/common.sdc`, clock layer rule and kept trunk guides in `flow/groute.tcl`, trunk stage `flow/trunk.tcl` | `make libs`, each stage |
 | GDS, netlists, SPEF, standalone SDC | `build/dmvd/views/` | `make views` |
 | LEF abstract and Liberty models at SS, TT, FF | `views/` (generated, held to the build by sign-off's `rebuilt`) | `make views` |
-| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r4_release.rst` | `make trunk-report` |
+| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r5_release.rst` | `make trunk-report` |
 | Documents | `doc/` (plan, interface, integration notes, design review) | |
 | Sign-off configuration and open items | `signoff/` | `make signoff` |
 | Run table, records, pictures | `runs/` | `make signoff` draws the pictures |
@@ -152,4 +144,4 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | plan, interface specification, integration notes and design review |
 | runs/ | run table, run records and the layout picture |
-| views/ | LEF abstract and Liberty models of the release 1.3 run, generated by `make views` |
+| views/ | LEF abstract and Liberty models of the release 1.4 run (equal to release 1.3's), generated by `make views` |
