@@ -207,7 +207,30 @@ def workload():
             continue
         window = case.window(window0, window1, pair=0)
         case.ctu(window, close(sets), table)
+    first_cu_ctus(case, table)
+
+    for stats in case.units:
+        assert all(u.usable == 6 and u.unit_passes == 3 and u.subblock_passes == 8 for u in stats)
     return case
+
+
+def first_cu_ctus(case, table):
+    """Six CTUs for the worst first 16x16 CU, five of one CU and one of sixteen."""
+    ramp = np.tile(20 + 10 * np.arange(96, dtype=np.int64), (96, 1))
+    window = case.window(ramp, ramp.copy(), pair=0)
+
+    # On a ramp along x the L0 block sits ten columns right of the L1 block, so every candidate ties
+    # and each pass steps one column left until the second 8x8 pass finds zero cost at dx = -5.
+    # That is the longest search a unit can take.
+    vectors = [(0x0050, 16 * step) for step in range(-4, 2)]
+
+    # one CU in the list, closed during the load and then at four delays after it
+    for _ in range(5):
+        case.ctu(window, [cu(0, 0, 16, 16, vectors, 0, last=True)], table)
+
+    # sixteen such CUs
+    layout = [(x, y, 16, 16) for y in range(4) for x in range(4)]
+    case.ctu(window, close([cu(x, y, w, h, vectors, 0) for x, y, w, h in layout]), table)
 
 
 def mixed():

@@ -27,6 +27,7 @@ module dmvd_tb;
   localparam int HOLD_FIRST_EDGE = 3;
   localparam int HOLD_EDGES = 5;
   localparam int REG_RELEASE_EDGES = 8;
+  localparam int FIRST_CU_CTUS = 6;
 
   // ports
   logic clk_core = 1'b0;
@@ -503,6 +504,10 @@ module dmvd_tb;
   task automatic push_checked(int ctu, check_t check);
     window_queue.push_back(ctu);
     set_queue.push_back(ctu);
+    expect_ctu(ctu, check);
+  endtask
+
+  task automatic expect_ctu(int ctu, check_t check);
     if (ctu_beat_count(ctu) > 0) begin
       expect_queue.push_back(ctu);
       expect_check.push_back(check);
@@ -881,12 +886,10 @@ module dmvd_tb;
     shadow_reset();
   endtask
 
-  // generic run of all CTUs of a case
+  // generic run of the first CTUs of a case
   int current_table = -1;
 
-  task automatic run_case(int limit);
-    int count;
-    count = int'(meta_lines[0]);
+  task automatic run_ctus(int count, int limit);
     for (int ctu = 0; ctu < count; ctu++) begin
       if (ctu_table(ctu) != current_table) begin
         wait_idle(limit);
@@ -901,8 +904,17 @@ module dmvd_tb;
     wait_cycles(200);
   endtask
 
-  // figures of the workload
-  task automatic report_figures(int first_load);
+  task automatic run_case(int limit);
+    run_ctus(int'(meta_lines[0]), limit);
+  endtask
+
+  function automatic longint later_cycle(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  // Figures of a run without back-pressure. A CTU's first CU counts from the later of its 768th
+  // window beat and its closing set, a later CU from the last beat of the CU before.
+  task automatic report_figures(int first_load, int first_list);
     longint ctu_worst;
     longint cu_worst;
     int beat;
@@ -916,7 +928,8 @@ module dmvd_tb;
       if (count == 0) begin
         continue;
       end
-      previous_end = load_last_cycle[first_load + ctu];
+      previous_end = later_cycle(load_last_cycle[(first_load + ctu) % LOG_SIZE],
+                                 close_cycle[(first_list + ctu) % LOG_SIZE]);
       for (int position = 0; position < count; position++) begin
         logic [95:0] expected;
         int cu_index;
@@ -933,8 +946,8 @@ module dmvd_tb;
           previous_end = beat_cycle[beat + position];
         end
       end
-      if (beat_cycle[beat + count - 1] - load_first_cycle[first_load + ctu] > ctu_worst) begin
-        ctu_worst = beat_cycle[beat + count - 1] - load_first_cycle[first_load + ctu];
+      if (beat_cycle[beat + count - 1] - load_first_cycle[(first_load + ctu) % LOG_SIZE] > ctu_worst) begin
+        ctu_worst = beat_cycle[beat + count - 1] - load_first_cycle[(first_load + ctu) % LOG_SIZE];
       end
       beat += count;
     end
@@ -945,10 +958,94 @@ module dmvd_tb;
   // tests
   task automatic test_workload();
     int first_load;
+    int first_list;
+    int first_cu;
     log_timing = 1'b1;
     first_load = loads_done;
-    run_case(40000);
-    report_figures(first_load);
+    first_list = lists_closed;
+    first_cu = int'(meta_lines[0]) - FIRST_CU_CTUS;
+    run_ctus(first_cu, 40000);
+    first_cu_scenarios(first_cu);
+    report_figures(first_load, first_list);
+  endtask
+
+  // Result beats of a CTU's first 16x16 CU, counted from the later of its 768th window beat and
+  // its closing set.
+  task automatic first_cu_counts(string label, int load, int list, int beat);
+    longint loaded;
+    longint closed;
+    longint later;
+    string origin;
+    loaded = load_last_cycle[load % LOG_SIZE];
+    closed = close_cycle[list % LOG_SIZE];
+    later = later_cycle(loaded, closed);
+    if (closed > loaded) begin
+      origin = "closing set";
+    end else begin
+      origin = "768th window beat";
+    end
+    $display("%s: first CU result beats %0d to %0d cycles after the %s", label, beat_cycle[beat] - later,
+             beat_cycle[beat + 3] - later, origin);
+  endtask
+
+  // worst first 16x16 CU, on the last six CTUs of the case
+  task automatic first_cu_scenarios(int first);
+    int delays [4] = '{2, 11, 20, 42};
+    int load;
+    int list;
+    int beat;
+    longint spacing_min;
+    longint spacing_max;
+
+    // list closed during the load
+    load = loads_done;
+    list = lists_closed;
+    beat = beats_received;
+    push_ctu(first, 1'b0);
+    wait_idle(20000);
+    first_cu_counts("set taken during the load", load, list, beat);
+
+    // Each list is closed after its load, so its set is queued only once the load is complete. The
+    // set is queued at a falling edge to be offered from the next rising one.
+    foreach (delays[index]) begin
+      load = loads_done;
+      list = lists_closed;
+      beat = beats_received;
+      window_queue.push_back(first + 1 + index);
+      expect_ctu(first + 1 + index, EXACT);
+      while (loads_done == load) begin
+        @(negedge clk_core);
+      end
+      while (cycle < load_last_cycle[load % LOG_SIZE] + delays[index] - 1) begin
+        @(negedge clk_core);
+      end
+      set_queue.push_back(first + 1 + index);
+      wait_idle(20000);
+      if (close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE] != delays[index]) begin
+        fail($sformatf("list closed %0d cycles after the 768th window beat, %0d planned",
+                       close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE], delays[index]));
+      end
+      first_cu_counts($sformatf("set closed %0d cycles after the load", delays[index]), load, list, beat);
+    end
+
+    // sixteen CUs
+    load = loads_done;
+    list = lists_closed;
+    beat = beats_received;
+    push_ctu(first + 5, 1'b0);
+    wait_idle(40000);
+    first_cu_counts("sixteen CUs", load, list, beat);
+    spacing_min = 1 << 30;
+    spacing_max = 0;
+    for (int position = 7; position < ctu_beat_count(first + 5); position += 4) begin
+      longint spacing;
+      spacing = beat_cycle[beat + position] - beat_cycle[beat + position - 4];
+      spacing_min = spacing < spacing_min ? spacing : spacing_min;
+      spacing_max = spacing > spacing_max ? spacing : spacing_max;
+    end
+    $display("sixteen CUs: later CUs end %0d to %0d cycles after the CU before, CTU ends %0d cycles after its first window beat",
+             spacing_min, spacing_max,
+             beat_cycle[beat + ctu_beat_count(first + 5) - 1] - load_first_cycle[load % LOG_SIZE]);
   endtask
 
   task automatic test_unusable();

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Top-level bench with the checker bound inside search_ctrl, over every run of the bench.
+# Top-level bench with the checkers bound inside search_ctrl, reg_file and reg_sync, over every run of the bench.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,7 +14,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-li
   -DDMVD_WHITEBOX --top-module dmvd_tb -Mdir "$build/obj" -o bench \
   rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x256.sv \
   tests/loop/ICGx1_ASAP7_75t_R.sv tests/whitebox/DFFASRHQNx1_ASAP7_75t_R.sv \
-  "${sources[@]}" tb/dmvd_tb.sv > "$build/build.log" 2>&1 || {
+  "${sources[@]}" tb/dmvd_tb.sv tests/whitebox/snapshot_check.sv > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"
   echo "whitebox FAILED: the bench does not build"
   exit 1
