@@ -36,7 +36,3 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Register table and acknowledge into the core, bounded as above.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Hold has no meaning between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# Hold has no meaning between asynchronous clocks, in this direction either.
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

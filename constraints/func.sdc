@@ -9,6 +9,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan stays idle in functional operation, and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# Clock crossings
+# The clocks are asynchronous in functional operation, so hold between them has no meaning. The test modes
+# pulse both clocks from one tester waveform and time this hold.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# Hold has no meaning between asynchronous clocks, in this direction either.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]

@@ -61,6 +61,13 @@ proc read_constraints {sdc} {
   }
 }
 
+# The test modes pulse both clocks from one tester waveform, so the stages also repair hold between the clocks,
+# which the functional constraints waive.
+proc time_hold_between_clocks {} {
+  unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+  unset_path_exceptions -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+}
+
 proc save_stage {name} {
   global build
   write_db $build/$name.odb

@@ -397,6 +397,7 @@ for {set round 0} {$round < 3} {incr round} {
 # Both test inputs stay free, so that shift paths get hold repair too.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+time_hold_between_clocks
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design

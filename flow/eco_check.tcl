@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners $build/8_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+time_hold_between_clocks
 read_spef $build/8_eco.spef
 set reports $build/reports
 

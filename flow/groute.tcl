@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_corners $build/6_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+time_hold_between_clocks
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
 

@@ -1,8 +1,8 @@
 // Turns each closed candidate list into search jobs, one for every 16x16 unit.
 // A CTU starts once its list is closed, its window is loaded and its scale snapshot is taken.
-// Each CU is read from the list macro, its twelve vector components are mirrored one per cycle
-// through a pipelined multiplier, and the units are then issued in raster order with the
-// window fit of every candidate.
+// Each CU is read from the list macro, the x and y components of its six vectors are mirrored
+// side by side, one candidate per cycle through two pipelined multipliers, and the units are
+// then issued in raster order with the window fit of every candidate.
 module cand_unit
   import dmvd_pkg::*;
 (
@@ -28,6 +28,7 @@ module cand_unit
 );
 
   localparam int COMPONENTS = 2 * CANDIDATES;
+  localparam int LANES = 2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -91,23 +92,23 @@ module cand_unit
   logic [1:0] cu_height;
   logic [2:0] cu_pair;
 
-  // mirror pipeline
-  logic [3:0] mirror_count;
+  // mirror pipeline, lane 0 for x and lane 1 for y
+  logic [2:0] mirror_count;
   logic mirror_active;
   logic signed [15:0] scale_cu;
   logic operand_valid;
-  logic [3:0] operand_index;
-  logic signed [15:0] operand;
+  logic [2:0] operand_index;
+  logic signed [15:0] operand [LANES];
   logic product_valid;
-  logic [3:0] product_index;
-  logic signed [3:0][20:0] products;
+  logic [2:0] product_index;
+  logic signed [20:0] products [LANES][4];
   logic sum_valid;
-  logic [3:0] sum_index;
-  logic signed [24:0] sum_low;
-  logic signed [23:0] sum_high;
+  logic [2:0] sum_index;
+  logic signed [24:0] sum_low [LANES];
+  logic signed [23:0] sum_high [LANES];
   logic mirror_valid;
-  logic [3:0] mirror_index;
-  logic signed [23:0] mirror;
+  logic [2:0] mirror_index;
+  logic signed [23:0] mirror [LANES];
   logic mirror_done;
   logic [COMPONENTS-1:0][15:0] cu_mv1;
   place_t [COMPONENTS-1:0] place0;
@@ -142,7 +143,7 @@ module cand_unit
   assign last_col = (unit_col == {cu_width[1], |cu_width});
   assign last_row = (unit_row == {cu_height[1], |cu_height});
   assign issue = (state == UNITS) && !job_valid;
-  assign mirror_done = mirror_valid && (mirror_index == 4'(COMPONENTS - 1));
+  assign mirror_done = mirror_valid && (mirror_index == 3'(CANDIDATES - 1));
 
   // sequencing
   always_ff @(posedge clk) begin
@@ -244,7 +245,7 @@ module cand_unit
     end
   end
 
-  // mirror issue, one component per cycle
+  // mirror issue, one candidate per cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       mirror_active <= 1'b0;
@@ -258,11 +259,11 @@ module cand_unit
         mirror_active <= 1'b1;
         mirror_count <= '0;
       end else if (mirror_active) begin
-        if (mirror_count == 4'(COMPONENTS - 1)) begin
+        if (mirror_count == 3'(CANDIDATES - 1)) begin
           mirror_active <= 1'b0;
           mirror_count <= '0;
         end else begin
-          mirror_count <= mirror_count + 4'd1;
+          mirror_count <= mirror_count + 3'd1;
         end
       end
       operand_valid <= mirror_active;
@@ -276,32 +277,39 @@ module cand_unit
   always_ff @(posedge clk) begin
     scale_cu <= scale[cu_pair];
     if (mirror_active) begin
-      operand <= cu_mv0[mirror_count];
       operand_index <= mirror_count;
     end
-
-    products[0] <= operand * $signed({1'b0, scale_cu[3:0]});
-    products[1] <= operand * $signed({1'b0, scale_cu[7:4]});
-    products[2] <= operand * $signed({1'b0, scale_cu[11:8]});
-    products[3] <= operand * $signed(scale_cu[15:12]);
     product_index <= operand_index;
-
-    sum_low <= 25'($signed(products[0])) + (25'($signed(products[1])) <<< 4);
-    sum_high <= 24'($signed(products[2])) + (24'($signed(products[3])) <<< 4);
     sum_index <= product_index;
-
-    mirror <= sum_high + 24'(sum_low >>> 8) + 24'(sum_low[7]);
     mirror_index <= sum_index;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (mirror_active) begin
+        operand[lane] <= cu_mv0[4'(mirror_count) + 4'(CANDIDATES * lane)];
+      end
+
+      products[lane][0] <= operand[lane] * $signed({1'b0, scale_cu[3:0]});
+      products[lane][1] <= operand[lane] * $signed({1'b0, scale_cu[7:4]});
+      products[lane][2] <= operand[lane] * $signed({1'b0, scale_cu[11:8]});
+      products[lane][3] <= operand[lane] * $signed(scale_cu[15:12]);
+
+      sum_low[lane] <= 25'($signed(products[lane][0])) + (25'($signed(products[lane][1])) <<< 4);
+      sum_high[lane] <= 24'($signed(products[lane][2])) + (24'($signed(products[lane][3])) <<< 4);
+
+      mirror[lane] <= sum_high[lane] + 24'(sum_low[lane] >>> 8) + 24'(sum_low[lane][7]);
+    end
   end
 
   // window fit of both vectors
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
-      place0[operand_index] <= place_of(24'(operand));
-    end
-    if (mirror_valid) begin
-      place1[mirror_index] <= place_of(mirror);
-      cu_mv1[mirror_index] <= mirror[15:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (operand_valid) begin
+        place0[4'(operand_index) + 4'(CANDIDATES * lane)] <= place_of(24'(operand[lane]));
+      end
+      if (mirror_valid) begin
+        place1[4'(mirror_index) + 4'(CANDIDATES * lane)] <= place_of(mirror[lane]);
+        cu_mv1[4'(mirror_index) + 4'(CANDIDATES * lane)] <= mirror[lane][15:0];
+      end
     end
   end
 

@@ -139,7 +139,9 @@ module search_ctrl
   logic [1:0][2:0] prep_shift;
   logic [1:0][4:0] prep_rows;
   logic [1:0][2:0] prep_row_left;
+  logic prep_first;
   logic prep_done;
+  logic first_ready;
   logic prep_ready;
   logic [2:0] cand_next;
   logic [1:0][13:0] cand_next_place;
@@ -280,7 +282,10 @@ module search_ctrl
     end
     reads_done = phase == SUB && fetch_free && !first_any && !pend_any;
     start_ready = job_full && prep_ready;
-    start_normal = start_ready && !job_q.empty && !unrefined_job && fetch_free && (phase == IDLE || reads_done);
+    // A searched job starts once the place of its first candidate is ready. The places of the
+    // others are still being written then, a pass length before any of them is launched.
+    start_normal = job_full && first_ready && !job_q.empty && !unrefined_job && fetch_free
+                   && (phase == IDLE || reads_done);
     start_empty = start_ready && job_q.empty && phase == IDLE;
     start_unrefined = start_ready && !job_q.empty && unrefined_job && phase == IDLE && !tail_busy;
     cand_launch = phase == CAND && fetch_free && cand_left != '0;
@@ -381,7 +386,9 @@ module search_ctrl
       prep_shift <= '0;
       prep_rows <= '0;
       prep_row_left <= '0;
+      prep_first <= 1'b0;
       prep_done <= 1'b0;
+      first_ready <= 1'b0;
       prep_ready <= 1'b0;
       cand_next <= '0;
       cand_next_place <= '0;
@@ -392,6 +399,7 @@ module search_ctrl
         job_full <= 1'b1;
         prep_run <= 1'b1;
         prep_index <= '0;
+        prep_first <= 1'b0;
         prep_done <= 1'b0;
       end else if (win_final || start_empty || start_unrefined) begin
         job_full <= 1'b0;
@@ -399,6 +407,7 @@ module search_ctrl
 
       // The candidate to launch next is registered a cycle ahead. Its inputs never change in
       // the cycle before a launch, since a launch keeps the fetch busy for a whole pass.
+      first_ready <= prep_first && !take;
       prep_ready <= prep_done && !take;
       cand_next <= lowest(phase == CAND ? cand_left : job_q.usable);
       cand_next_place <= cand_place[lowest(phase == CAND ? cand_left : job_q.usable)];
@@ -432,6 +441,9 @@ module search_ctrl
           logic [4:0] sixth;
           {rot, sixth} = divmod6({prep_row_left[w], prep_word[w][3:0]});
           cand_place[prep_slot][w] <= {8'({prep_rows[w], 4'd0}) + 8'(sixth), rot, prep_shift[w]};
+        end
+        if (prep_slot == lowest(job_q.usable)) begin
+          prep_first <= 1'b1;
         end
         if (prep_slot == 3'd5) begin
           prep_done <= 1'b1;
@@ -686,12 +698,16 @@ module search_ctrl
 
   // A new unit must not take the context while the previous unit's results are still
   // leaving. It cannot happen, because the shortest job spends a 19-row pass and a decision
-  // before its winner, and the previous tail needs less than that.
+  // before its winner, and the previous tail needs less than that. Every candidate after the
+  // first is launched only once all places are written.
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (win_final || dec_unit) begin
         assert (fetch_free);
         assert (!tail_busy);
+      end
+      if (cand_launch) begin
+        assert (prep_done);
       end
     end
   end

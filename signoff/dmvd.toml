@@ -76,7 +76,7 @@ reason = "snapshot request and acknowledge, each through a two-flop synchronizer
 scheme = "qualified"
 from = ["reg_scale[*]_reg"]
 to = ["core_scale[*]_reg"]
-reason = "the register table holds still while the request is high, and the core loads it on the synchronized acknowledge"
+reason = "The register table holds still from the clk_reg edge before snap_ack rises until snap_ack falls, and the core copies it only on the synchronized acknowledge. A copy that meets a register reset sees the acknowledge fall within its three settle cycles and is taken again."
 
 # Scan ports never shift in functional mode, so they get all but 100 ps of the period there.
 [[timing.port]]
@@ -175,6 +175,13 @@ build = "python3 tests/faults/skipped_scan_flop.py"
 command = "make -o build/dmvd/5_place.odb scan-test"
 says = "scan FAILED: 1 of 8 chains"
 needs = ["build/dmvd/5_stitch.v", "build/dmvd/reports/scan_chains.tsv"]
+
+[[fault]]
+name = "test_hold_waived"
+patch = "tests/faults/test_hold_waived.patch"
+command = "bash tests/faults/sdc_readback.sh"
+says = "hold between clk_core and clk_reg waived"
+needs = ["build/dmvd/final.odb", "build/dmvd/lib/*.lib"]
 
 [[fault]]
 name = "reset_stage"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derates and transition limits of the constraints that sign-off read, for every mode and corner."""
+"""Derates, transition limits and test-mode hold of the constraints that sign-off read, for every mode and corner."""
 
 import argparse
 import fnmatch
@@ -7,6 +7,9 @@ import sys
 from pathlib import Path
 
 MODES = ("func", "shift", "capture")
+# Both clocks come from one tester waveform in these modes, so hold between them must be timed.
+TEST_MODES = ("shift", "capture")
+CROSSING = {("clk_core", "clk_reg"), ("clk_reg", "clk_core")}
 CORNERS = ("SS", "FF")
 LATE_CELL_DERATE = 1.09
 DESIGN_TRANSITION_PS = 90.0
@@ -23,7 +26,12 @@ UNITS_PS = {"ps": 1.0, "1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "ns": 1000.0, "
 
 DERATE_FLAGS = {"-early", "-late", "-rise", "-fall", "-clock", "-data", "-cell_delay", "-cell_check", "-net_delay"}
 TRANSITION_FLAGS = {"-clock_path", "-data_path", "-rise", "-fall"}
-COMMANDS = {"set_units", "create_clock", "create_generated_clock", "set_timing_derate", "set_max_transition"}
+COMMANDS = {"set_units", "create_clock", "create_generated_clock", "set_timing_derate", "set_max_transition",
+            "set_false_path", "set_clock_groups"}
+PATH_FLAGS = {"-setup", "-hold", "-rise", "-fall", "-reset_path"}
+PATH_POINTS = {"-from": "from", "-rise_from": "from", "-fall_from": "from", "-to": "to", "-rise_to": "to",
+               "-fall_to": "to", "-through": "through", "-rise_through": "through", "-fall_through": "through"}
+GROUP_FLAGS = {"-asynchronous", "-logically_exclusive", "-physically_exclusive", "-allow_paths"}
 
 
 class ParseError(Exception):
@@ -151,9 +159,59 @@ def pick(given, first, second):
     return both or [first, second]
 
 
+def false_path_hold(words, clocks):
+    """Clock pairs whose hold a false path waives as a whole, from and to clocks alone."""
+    flags = set()
+    points = {}
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word in PATH_FLAGS:
+            flags.add(word)
+        elif word in PATH_POINTS or word == "-comment":
+            if index + 1 >= len(words):
+                raise ParseError(f"{word} without a value")
+            if word != "-comment":
+                points.setdefault(PATH_POINTS[word], []).append(words[index + 1])
+            index += 1
+        else:
+            raise ParseError(f"set_false_path word {word} is not handled")
+        index += 1
+    if "-setup" in flags and "-hold" not in flags:
+        return set()
+    if "through" in points or "from" not in points or "to" not in points:
+        return set()
+    sources = [clock_names(word, clocks) for word in points["from"]]
+    sinks = [clock_names(word, clocks) for word in points["to"]]
+    if None in sources or None in sinks:
+        return set()
+    return {(source, sink) for names in sources for source in names for group in sinks for sink in group}
+
+
+def clock_group_pairs(words, clocks):
+    """Clock pairs that set_clock_groups separates."""
+    groups = []
+    index = 1
+    while index < len(words):
+        word = words[index]
+        if word == "-group" or word == "-name":
+            if index + 1 >= len(words):
+                raise ParseError(f"{word} without a value")
+            if word == "-group":
+                names = clock_names(words[index + 1], clocks)
+                if names is None:
+                    raise ParseError(f"clock group {words[index + 1]} is not a clock list")
+                groups.append(names)
+            index += 1
+        elif word not in GROUP_FLAGS:
+            raise ParseError(f"set_clock_groups word {word} is not handled")
+        index += 1
+    return {(a, b) for first in groups for second in groups if first is not second for a in first for b in second}
+
+
 def read_sdc(path):
     """Unit, period, derate and transition settings of one effective SDC, in the file's own unit."""
-    result = {"unit": None, "clocks": {}, "derate": {}, "design": {}, "clock_path": {}}
+    result = {"unit": None, "clocks": {}, "derate": {}, "design": {}, "clock_path": {}, "hold_waived": set()}
     for line, text in commands(path):
         try:
             words = split_words(text)
@@ -206,6 +264,10 @@ def read_sdc(path):
                 for name in names:
                     for edge in edges:
                         result["clock_path"][(name, edge)] = value
+            elif command == "set_false_path":
+                result["hold_waived"] |= false_path_hold(words, result["clocks"])
+            elif command == "set_clock_groups":
+                result["hold_waived"] |= clock_group_pairs(words, result["clocks"])
         except (ParseError, IndexError) as error:
             raise ParseError(f"{path}:{line}: {error}") from None
     return result
@@ -258,7 +320,12 @@ def judge(mode, sdc):
         if value is None or abs(value * scale - CLOCK_TRANSITION_PS) > 1e-3:
             misses.append(f"{name} clock-path max transition")
         clock_texts.append(f"{name} {value * scale:g}" if value is not None else f"{name} missing")
-    return [unit, derate_text, design_text, ", ".join(clock_texts)], misses
+
+    waived = CROSSING & settings["hold_waived"]
+    if mode in TEST_MODES and waived:
+        misses.append("hold between clk_core and clk_reg waived")
+    hold_text = "waived" if waived else "timed"
+    return [unit, derate_text, design_text, ", ".join(clock_texts), hold_text], misses
 
 
 def main():
@@ -280,19 +347,19 @@ def main():
     mode_order = {mode: index for index, mode in enumerate(MODES)}
 
     header = ["mode", "corner", "unit", "late cell derate", "design max tran (ps)", "clock-path max tran (ps)",
-              "result"]
+              "clk_core/clk_reg hold", "result"]
     rows = []
     failures = []
     for mode, corner in sorted(pairs, key=lambda pair: (mode_order.get(pair[0], len(MODES)), pair)):
         sdc = timing / mode / corner / "effective.sdc"
         if not sdc.is_file():
-            rows.append([mode, corner, "-", "-", "-", "-", "missing"])
+            rows.append([mode, corner, "-", "-", "-", "-", "-", "missing"])
             failures.append(f"{mode}/{corner} has no effective.sdc")
             continue
         try:
             cells, misses = judge(mode, sdc)
         except (ParseError, OSError, UnicodeDecodeError) as error:
-            rows.append([mode, corner, "-", "-", "-", "-", "unreadable"])
+            rows.append([mode, corner, "-", "-", "-", "-", "-", "unreadable"])
             failures.append(str(error))
             continue
         rows.append([mode, corner, *cells, "FAIL" if misses else "ok"])
@@ -302,7 +369,8 @@ def main():
     for row in [header, *rows]:
         report.line("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     report.line(f"limits: late cell derate {LATE_CELL_DERATE}, max transition {DESIGN_TRANSITION_PS:g} ps on the "
-                f"design and {CLOCK_TRANSITION_PS:g} ps on the clock paths of every clock")
+                f"design and {CLOCK_TRANSITION_PS:g} ps on the clock paths of every clock, hold between clk_core "
+                f"and clk_reg timed in {' and '.join(TEST_MODES)}")
     if failures:
         for failure in failures:
             report.line(f"miss: {failure}")
