@@ -30,6 +30,8 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set site asap7sc7p5t
 set utilization 0.53
 set aspect 1.5
+# Die height fixed at RTL freeze, when the cells of that netlist and the macros filled 53% of the core
+set die_height 167.94
 set core_margin 2.16
 set macro_halo 1.08
 set bank_channel 6.0

@@ -16,8 +16,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Outline
-# The die is exactly 3:2 and the core is inset by the margin on every side.
-# Height goes in steps of two rows so that both sides land on the site grid.
+# The die is exactly 3:2 and the core is inset by the margin on every side. The height is the one fixed at RTL
+# freeze, a whole number of row pairs, and the netlist's cells are counted only for the utilization line.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -29,11 +29,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set margin $core_margin
-set height [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set row_pair 0.54
-set height [expr {round($height / $row_pair) * $row_pair}]
+set height $die_height
 set width [expr {$height * $aspect}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $width $height] \
