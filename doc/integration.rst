@@ -222,7 +222,8 @@ Resets
 
 Each reset asserts asynchronously and is released synchronously to its own clock. The
 minimum lengths, from the Interface document (section Resets), are 16 ``clk_core``
-cycles for ``rst_core_n`` and 4 ``clk_reg`` cycles for ``rst_reg_n``. That document
+cycles and 4 ``clk_reg`` cycles for ``rst_core_n`` and 4 ``clk_reg`` cycles for
+``rst_reg_n``. That document
 sets no order of release, and a reset of one domain leaves the other domain's state as
 it is. While ``rst_reg_n`` is held, the core takes window loads and candidate lists but
 starts no search. After release, ``cand_ready`` and ``win_ready`` rise from the seventh
@@ -236,7 +237,10 @@ Test
 ``test_mode`` is high in shift and capture, where both clocks run at 100 MHz and each
 reset port bypasses its synchronizer. ``scan_en`` selects shift and opens every clock
 gate. There are eight chains from ``scan_in[n]`` to ``scan_out[n]``, stitched by
-location, with their order in ``build/dmvd/reports/scan_chains.tsv``.
+location, with their order in ``build/dmvd/reports/scan_chains.tsv``. The tester drives
+both clocks from one waveform, so hold between ``clk_core`` and ``clk_reg`` is timed and
+repaired in shift and capture, and a capture cycle may pulse both clocks. Only ``func``
+leaves that hold untimed, where the clocks are asynchronous.
 
 ======  ============  ==========  ==============
 Chains  Clock         Flops each  At ``scan_out``

@@ -287,15 +287,16 @@ Every CU gives one beat for each 8x8 subblock. Beats leave in list order of the 
 Within a CU the 16x16 units are taken in raster order, and within a unit the subblocks
 in the order top left, top right, bottom left, bottom right. Vector sums wrap to 16
 bits, and so does the mirrored vector of an unrefined beat. With ``mv_x[0]`` = 0x7FF0
-and a scale factor of +2 (0x0200), for example, ``mv1`` is 0x1FFE0 and the beat carries
-``l1_x`` = 0xFFE0.
+and a scale factor of +2 (0x0200), for example, ``mv1`` is 65,504 (0xFFE0), beyond the
+16-bit range, and the beat carries ``l1_x`` = 0xFFE0.
 
 Registers
 ---------
 
 A register access is requested by holding ``reg_req`` high with ``reg_we``, ``reg_addr``
 and ``reg_wdata`` stable until ``reg_ack``. The block samples these inputs at every
-``clk_reg`` edge and answers at the next edge with ``reg_ack`` high for one cycle. The
+``clk_reg`` edge except the one that ends a ``reg_ack`` cycle, and answers at the next
+edge with ``reg_ack`` high for one cycle. The
 access takes effect at that edge. The host then either drops ``reg_req`` or presents the
 next access. ``reg_rdata`` carries a read's data in its ``reg_ack`` cycle and is zero in
 every other cycle, the ``reg_ack`` cycle of a write included.
@@ -345,6 +346,9 @@ edge that takes the first beat, depending on the phase of the clocks, and lasts 
 edges. So a write acknowledged up to the third edge applies to this CTU, and one
 acknowledged from the eighth edge on applies to the next. No access is answered at the
 edges between.
+
+``clk_reg`` may stop while no access is in progress. A CTU whose snapshot is not
+complete then waits until ``clk_reg`` runs again.
 
 Refinement
 ----------
@@ -406,13 +410,16 @@ Order of work
 -------------
 
 Window load against search. The block accepts a CTU's window once the last search read
-of the previous CTU has been made, so a load never meets a search in a bank. The first
-load after reset is accepted at once.
+of the previous CTU has been made, so a load never meets a search in a bank. The
+prefetcher must therefore close a CTU's list without waiting for the next CTU's load to
+be taken. The first load after reset is accepted at once.
 
 Candidate list fill against read. The two lists alternate by CTU, and the list being
 filled is never the one being read. A closed list waits from the edge that takes its
 closing set until the block has read its last CU, which happens before the first result
-beat of that CU. A list without a CU is read when its CTU starts. ``cand_ready`` is high
+beat of that CU. A list without a CU is read when its CTU starts, and no longer counts
+for ``cand_ready`` from the fifth ``clk_core`` edge after the later of its closing set,
+its load's 768th beat and its snapshot. ``cand_ready`` is high
 whenever fewer than two lists wait, and a list still being filled does not count,
 however many sets it holds. Because ``cand_ready`` is registered, one more set can be
 taken at the edge after the one that closes the second waiting list. It stays inside the
@@ -438,7 +445,7 @@ reset of one domain alone leaves the other domain's state as it is.
      - Minimum length
      - What it clears
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles
+     - 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles
      - both windows (marked empty), both candidate lists, all work in flight, queued
        results and the snapshot; the register file keeps its contents
    * - ``rst_reg_n``
@@ -467,9 +474,10 @@ first cycle. Ready rises once the logic runs.
 
 A register reset during a snapshot never gives the core a mixture of old and reset
 scale factors. The core discards a capture that coincides with the table's reset and
-repeats the snapshot once the register domain is out of reset, so the CTU uses either
-the old table, when the capture was complete before the reset took effect, or the
-reset table. A write after release cannot reach that CTU. The repeated snapshot holds
+repeats the snapshot once the register domain is out of reset. The CTU uses the old
+table when the hold began by the second ``clk_reg`` edge after ``rst_reg_n`` falls, the
+reset table when it had not begun by the fourth, and either when it began at the third
+or fourth. A write after release cannot reach that CTU. The repeated snapshot holds
 the register domain from the eighth ``clk_reg`` edge after release, which is the first
 edge at which any access can be answered, so the write is answered after the hold and
 applies from the next CTU on. A core reset during a snapshot releases the register
@@ -481,15 +489,17 @@ leaves until the register domain is out of reset. It then uses the reset table.
 
 The minimum lengths cover the reset synchronizer, the two stages behind it, and the
 snapshot handshake in the other domain (three ``clk_reg`` cycles for the register
-domain to see the core's request fall).
+domain to see the core's request fall, which is why a core reset also lasts four
+``clk_reg`` cycles).
 
 Timing
 ------
 
 The figures below are at 800 and 200 MHz and were measured at the ports by the
-testbench in the runs named. Edge counts within one clock hold at any frequency. A
-``clk_core`` cycle count runs from the edge that takes or offers the first event to the
-edge of the second.
+testbench in the runs named. Edge counts within one clock hold at any frequency.
+Figures that span both clocks are given at 800 and 200 MHz only. A ``clk_core`` cycle
+count runs from the edge that takes or offers the first event to the edge of the second,
+and a result beat counts at the edge that takes it, with ``mv_ready`` high.
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +526,12 @@ edge of the second.
    * - ``reg_ack`` of a request present at ``rst_reg_n`` release
      - 8th ``clk_reg`` edge, or at most the 13th after a repeated snapshot
      - ``reset_reg``
-   * - first result beat after the later of the closing set and the 768th window beat
-     - 39 ``clk_core`` cycles when the list starts with a CU whose first unit is
-       unrefined, up to 322 when it is searched in full
-     - ``unusable``; ``workload``, ``mixed``
+   * - first result beat
+     - 33 ``clk_core`` cycles after the 768th window beat or 31 after the closing set,
+       whichever is later, when the list starts with a CU whose first unit is
+       unrefined, and up to 311 after the 768th beat or 309 after the closing set when
+       it is searched in full
+     - ``unusable``; ``workload``
    * - result beats
      - at most one a cycle. The four beats of an unrefined unit leave in consecutive
        cycles, and the unrefined units of one CU 11 cycles apart
@@ -529,14 +541,16 @@ edge of the second.
        ``mv_ready`` is high
      - ``unusable``, ``scale``, ``regs``, ``reset_reg``
    * - first result of a CTU held by ``rst_reg_n``
-     - 255 ``clk_core`` cycles after release
+     - 68 ``clk_core`` cycles after release when the list starts with a CU whose first
+       unit is unrefined, up to 346 when it is searched in full
      - ``reset_reg``
 
 Inside the block, ``win_ready`` rises two ``clk_core`` edges after the last bank read of
 the previous CTU (seen on the internal signals in runs ``workload``, ``mixed`` and
 ``unusable``). The first result beat comes later when sets without a CU precede the
-first CU, and the beats of a 16x16 CU end up to 348 cycles after those of the CU before
-it (run ``workload``).
+first CU. The last result beat of a CTU's first 16x16 CU comes up to 344 cycles after
+the later of the 768th window beat and the closing set, and that of a later 16x16 CU up
+to 299 cycles after the CU before it (run ``workload``).
 
 Test modes
 ----------

@@ -218,17 +218,25 @@ For a 16x16 unit with its window resident, the worst case is six candidate passe
 19 cycles back to back (114), the winner decision (11), three unit passes of 19 cycles
 each followed by a decision (90), eight subblock passes of 11 cycles with four
 subblocks interleaved so that each decision hides behind the other passes (88 + 11),
-and the offset and output (10). That is 324 cycles against 350. A CTU of sixteen 16x16
-CUs needs its 768 window beats plus 16 x 324 cycles, about 5,950 cycles against 6,400.
-At 800 MHz, 6,400 cycles per CTU is the 4K60 rate: 2,040 CTUs per picture at 60
-pictures per second use 98% of the clock. A larger CU is split into 16x16 units, so
-its cost per sample is the same.
+and the offset and output (10). That is 324 cycles from the unit's first bank read.
+
+The first unit of a CTU also waits for a front end that no earlier search hides. The
+load is marked complete four cycles after its 768th beat, the CU's set is read from
+the list macro (2 cycles), its six candidates are mirrored with the x and y components
+side by side (10), the job is handed to the search (2), and the place of the first
+candidate is prepared (5). With these 23 cycles the first unit takes at most 347
+cycles against 350. For a later unit the front end runs under the search before it.
+A CTU of sixteen 16x16 CUs needs its 768 window beats plus 23 + 16 x 324 cycles,
+about 5,975 cycles against 6,400. At 800 MHz, 6,400 cycles per CTU is the 4K60 rate:
+2,040 CTUs per picture at 60 pictures per second use 98% of the clock. A larger CU is
+split into 16x16 units, so its cost per sample is the same.
 
 The bench measures both figures at the ports, with no back-pressure and a beat offered
 every cycle. ``ctu_cycles`` runs from the first window beat of a CTU to its last
-result beat. ``cu16_cycles`` runs, for the first CU of a CTU, from the last window beat
-to the CU's last result beat, and for a later CU from the previous CU's last result
-beat to its own.
+result beat. ``cu16_cycles`` runs, for the first CU of a CTU, from the later of the
+last window beat and the closing set to the CU's last result beat, and for a later CU
+from the previous CU's last result beat to its own. The workload run includes the
+longest first-CU search there is, with the list closed both during and after the load.
 
 Floorplan
 ---------
@@ -240,9 +248,10 @@ The first synthesis of the full RTL gave 74,721 cells with about 10,030 um2 of c
 area, well above the 48,000 cells and 7,000 um2 first estimated, mostly in the two
 interpolators (14,066 cells each), the cost array (14,501) and the search control
 (11,347). The planned size is corrected to about 75,000 cells.
-The floorplan script takes the cell area of the current netlist (9,961 um2) with the
-macros at 53%, which gives a core of 247.59 x 163.62 um inside a die of
-251.91 x 167.94 um.
+At RTL freeze the netlist's 9,961 um2 of cells with the macros at 53% gave a core of
+247.59 x 163.62 um inside a die of 251.91 x 167.94 um, and the floorplan keeps that
+outline. The current netlist has 10,264 um2 of cells, which with the macros fill 53.8%
+of the core at the floorplan.
 
 - The L0 banks form a cluster of three columns and two rows at the north-west corner,
   and the L1 banks the same at the north-east corner, flush with the north edge. The
