@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had only the requireme
 and the plan. Each finding below is a case worked through the plan that broke it. A
 second review of the plan and the requirements added findings S1 to S4, and a review
 of the clock structure of run P7 added C1 to C4, and a review of the release 1.1
-hand-off added H1 and H2, and the trunk of release 1.2 added H3. The plan and the Interface document carry every fix marked
+hand-off added H1 and H2, and the trunk of release 1.2 added H3. A review of release
+1.4 against the cycle target and the test modes added H4 to H6. The plan and the Interface document carry every fix marked
 adopted.
 
 .. list-table::
@@ -253,3 +254,40 @@ adopted.
        every full run. The second global routes of the release 1.3 and 1.4 runs still list
        the 14 guides, and their trunk stages the one jog; ``trunk_layers`` passes on
        both.
+   * - H4
+     - The first 16x16 CU of a CTU, with the longest search (six candidates, three unit
+       passes, two 8x8 passes in every subblock) and the list closed during the load,
+       gave its last result beat 355 cycles after the 768th window beat, and 353 after
+       a closing set that comes after the load. The cycle budget counted 324 cycles
+       from the first bank read and left out the 34 cycles before it, which no earlier
+       search hides for a CTU's first unit, and the workload run never met this case.
+     - high
+     - Adopted. The candidate unit mirrors x and y components side by side, and the
+       search starts a job once the place of its first candidate is ready. The budget
+       counts the front end (23 cycles, 347 in all), and ``cu16_cycles`` of a first CU
+       counts from the later of the 768th beat and the closing set.
+     - Bench run ``workload`` (344 cycles), held by sign-off's goal
+       ``bench_max_cu16_cycles``; the decision-loop unit test still counts 11 cycles.
+   * - H5
+     - A capture cycle that pulses both clocks: ``clk_core`` reaches the 129 flops that
+       take the scale table and the acknowledge from ``clk_reg`` about 120 to 170 ps
+       after ``clk_reg`` reaches their launching flops, and their data paths are a
+       clock-to-output and one gate. The common constraints waived hold between the
+       clocks in every mode, so no stage repaired it and sign-off did not time it.
+     - high
+     - Adopted. The waiver applies in ``func`` only. Shift and capture time that hold,
+       and the clock tree, global route and post-route stages repair it.
+     - Our ``sdc_readback``, which fails when a test mode waives this hold, and
+       sign-off's hold in capture and shift.
+   * - H6
+     - The written reason of the scale table's crossing said the table holds still
+       while the request is high. The table is written up to about two ``clk_reg`` edges
+       after the request rises, and a register reset sets it at its fourth edge while
+       the request is high.
+     - low
+     - Adopted. The reason names the mechanism the RTL uses: the table holds still from
+       the edge before ``snap_ack`` rises until it falls, the core copies it on the
+       synchronized acknowledge only, and a copy that meets a register reset is taken
+       again.
+     - ``tests/whitebox`` checkers bound into ``reg_file`` and ``reg_sync``. At 800 and
+       200 MHz no run takes a copy again.
