@@ -541,8 +541,9 @@ and a result beat counts at the edge that takes it, with ``mv_ready`` high.
        ``mv_ready`` is high
      - ``unusable``, ``scale``, ``regs``, ``reset_reg``
    * - first result of a CTU held by ``rst_reg_n``
-     - 68 ``clk_core`` cycles after release when the list starts with a CU whose first
-       unit is unrefined, up to 346 when it is searched in full
+     - 68 ``clk_core`` cycles after the last ``clk_core`` edge before release when the
+       list starts with a CU whose first unit is unrefined, up to 346 when it is
+       searched in full
      - ``reset_reg``
 
 Inside the block, ``win_ready`` rises two ``clk_core`` edges after the last bank read of

@@ -214,23 +214,33 @@ def workload():
     return case
 
 
+# On a ramp along x the L0 block sits ten columns right of the L1 block, so every candidate ties
+# and each pass steps one column left until the second 8x8 pass finds zero cost at dx = -5.
+# That is the longest search a unit can take.
+LONGEST_SEARCH = [(0x0050, 16 * step) for step in range(-4, 2)]
+
+
+def ramp_window(case):
+    ramp = np.tile(20 + 10 * np.arange(96, dtype=np.int64), (96, 1))
+    return case.window(ramp, ramp.copy(), pair=0)
+
+
+def unrefined_cu(pair):
+    """A one-set list whose only candidate is far outside the window."""
+    return cu(0, 0, 16, 16, [(0x7FF0, 0)], pair, last=True)
+
+
 def first_cu_ctus(case, table):
     """Six CTUs for the worst first 16x16 CU, five of one CU and one of sixteen."""
-    ramp = np.tile(20 + 10 * np.arange(96, dtype=np.int64), (96, 1))
-    window = case.window(ramp, ramp.copy(), pair=0)
-
-    # On a ramp along x the L0 block sits ten columns right of the L1 block, so every candidate ties
-    # and each pass steps one column left until the second 8x8 pass finds zero cost at dx = -5.
-    # That is the longest search a unit can take.
-    vectors = [(0x0050, 16 * step) for step in range(-4, 2)]
+    window = ramp_window(case)
 
     # one CU in the list, closed during the load and then at four delays after it
     for _ in range(5):
-        case.ctu(window, [cu(0, 0, 16, 16, vectors, 0, last=True)], table)
+        case.ctu(window, [cu(0, 0, 16, 16, LONGEST_SEARCH, 0, last=True)], table)
 
     # sixteen such CUs
     layout = [(x, y, 16, 16) for y in range(4) for x in range(4)]
-    case.ctu(window, close([cu(x, y, w, h, vectors, 0) for x, y, w, h in layout]), table)
+    case.ctu(window, close([cu(x, y, w, h, LONGEST_SEARCH, 0) for x, y, w, h in layout]), table)
 
 
 def mixed():
@@ -464,6 +474,9 @@ def unusable():
 
     # sixteen unrefined units back to back, the CU's pair not the load's
     case.ctu(0, [cu(0, 0, 64, 64, [(3, 5), (-7, 2)], 1, last=True)], table)
+
+    # one unrefined unit, its set closed during the load and at delays after it
+    case.ctu(0, [unrefined_cu(0)], table)
     return case
 
 
@@ -544,6 +557,11 @@ def reset_reg():
         sets.append(cu(pair % 4, 1 + pair // 4, 16, 16, [(45 + 16 * pair, -77 + 3 * pair)], pair))
     sets.append(cu(0, 3, 16, 16, [(-20000, 300)], 3))
     case.ctu(window, close(sets), table, alternative=RESET_TABLE)
+
+    # first unit unrefined and searched in full, both held by the register reset
+    ramp = ramp_window(case)
+    case.ctu(ramp, [unrefined_cu(0)], NO_TABLE)
+    case.ctu(ramp, [cu(0, 0, 16, 16, LONGEST_SEARCH, 0, last=True)], NO_TABLE)
     return case
 
 

@@ -988,6 +988,30 @@ module dmvd_tb;
              beat_cycle[beat + 3] - later, origin);
   endtask
 
+  // Sends a CTU whose list is closed a given number of cycles after its 768th window beat, and
+  // waits for its results. The set is queued at a falling edge to be offered from the next rising
+  // one. That edge is counted from the load's first beat, so the load must come without gaps.
+  task automatic push_closed_after(int ctu, int delay);
+    int load;
+    int list;
+    load = loads_done;
+    list = lists_closed;
+    window_queue.push_back(ctu);
+    expect_ctu(ctu, EXACT);
+    while (loads_done == load && !(window_current >= 0 && window_beat > 0)) begin
+      @(negedge clk_core);
+    end
+    while (cycle < load_first_cycle[load % LOG_SIZE] + LOAD_BEATS + delay - 2) begin
+      @(negedge clk_core);
+    end
+    set_queue.push_back(ctu);
+    wait_idle(20000);
+    if (close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE] != delay) begin
+      fail($sformatf("list closed %0d cycles after the 768th window beat, %0d planned",
+                     close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE], delay));
+    end
+  endtask
+
   // worst first 16x16 CU, on the last six CTUs of the case
   task automatic first_cu_scenarios(int first);
     int delays [4] = '{2, 11, 20, 42};
@@ -1005,26 +1029,12 @@ module dmvd_tb;
     wait_idle(20000);
     first_cu_counts("set taken during the load", load, list, beat);
 
-    // Each list is closed after its load, so its set is queued only once the load is complete. The
-    // set is queued at a falling edge to be offered from the next rising one.
+    // lists closed after their load
     foreach (delays[index]) begin
       load = loads_done;
       list = lists_closed;
       beat = beats_received;
-      window_queue.push_back(first + 1 + index);
-      expect_ctu(first + 1 + index, EXACT);
-      while (loads_done == load) begin
-        @(negedge clk_core);
-      end
-      while (cycle < load_last_cycle[load % LOG_SIZE] + delays[index] - 1) begin
-        @(negedge clk_core);
-      end
-      set_queue.push_back(first + 1 + index);
-      wait_idle(20000);
-      if (close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE] != delays[index]) begin
-        fail($sformatf("list closed %0d cycles after the 768th window beat, %0d planned",
-                       close_cycle[list % LOG_SIZE] - load_last_cycle[load % LOG_SIZE], delays[index]));
-      end
+      push_closed_after(first + 1 + index, delays[index]);
       first_cu_counts($sformatf("set closed %0d cycles after the load", delays[index]), load, list, beat);
     end
 
@@ -1050,9 +1060,11 @@ module dmvd_tb;
 
   task automatic test_unusable();
     int loads;
+    int unrefined;
     window_shuffle = 1'b1;
     log_timing = 1'b1;
-    run_case(40000);
+    unrefined = int'(meta_lines[0]) - 1;
+    run_ctus(unrefined, 40000);
 
     // An illegal load still ends at its 768th beat, and the next load is whole again. The load
     // before it has other samples, so the part it leaves out is stale.
@@ -1063,6 +1075,42 @@ module dmvd_tb;
     push_checked(2, VECTORS_FREE);
     push_ctu(2, 1'b0);
     wait_idle(40000);
+
+    unrefined_closing(unrefined);
+  endtask
+
+  // first result beat of a one-set CTU whose unit is unrefined, by the cycle its set is taken
+  task automatic unrefined_closing(int ctu);
+    int delays [2] = '{1, 20};
+    int load;
+    int list;
+    int beat;
+
+    load = loads_done;
+    list = lists_closed;
+    beat = beats_received;
+    push_ctu(ctu, 1'b0);
+    wait_idle(20000);
+    unrefined_counts("set closed during the load", load, list, beat);
+
+    foreach (delays[index]) begin
+      string label;
+      load = loads_done;
+      list = lists_closed;
+      beat = beats_received;
+      push_closed_after(ctu, delays[index]);
+      if (delays[index] == 1) begin
+        label = "set closed 1 cycle after the load";
+      end else begin
+        label = $sformatf("set closed %0d cycles after the load", delays[index]);
+      end
+      unrefined_counts(label, load, list, beat);
+    end
+  endtask
+
+  task automatic unrefined_counts(string label, int load, int list, int beat);
+    $display("unrefined first unit, %s: first result beat %0d cycles after the 768th window beat, %0d after the closing set",
+             label, beat_cycle[beat] - load_last_cycle[load % LOG_SIZE], beat_cycle[beat] - close_cycle[list % LOG_SIZE]);
   endtask
 
   task automatic test_stalls();
@@ -1410,6 +1458,7 @@ module dmvd_tb;
     int old_count;
     int loads;
     int release_latency;
+    int count;
     longint start;
 
     // spacing of back-to-back reads while idle
@@ -1552,7 +1601,11 @@ module dmvd_tb;
     end
 
     release_answer();
-    held_through_ctu();
+    held_through_ctu(0, ALTERNATIVE, 0, count);
+    $display("CTU held by the register reset: first result %0d clk_core cycles after the last clk_core edge before release",
+             count);
+    held_phases(1, "first unit unrefined");
+    held_phases(2, "first CU searched in full");
     reads_cut();
   endtask
 
@@ -1569,8 +1622,9 @@ module dmvd_tb;
   endtask
 
   // A CTU sent while the register domain is in reset waits for its snapshot, and then takes the
-  // reset table.
-  task automatic held_through_ctu();
+  // reset table. The release comes shift clk_core cycles after a clk_reg edge, and the count runs
+  // from the last clk_core edge before it to the edge that takes the first result beat.
+  task automatic held_through_ctu(int ctu, check_t check, int shift, output int count);
     int loads;
     int earlier;
     longint released;
@@ -1583,20 +1637,37 @@ module dmvd_tb;
     loads = loads_done;
     earlier = beats_received;
     @(posedge clk_core);
-    push_checked(0, ALTERNATIVE);
+    push_checked(ctu, check);
     wait_loads(loads + 1, LOAD_BEATS, 20000);
     wait_cycles(2000);
     if (beats_received != earlier) begin
       fail($sformatf("%0d result beats while the register domain was in reset", beats_received - earlier));
     end
     @(posedge clk_reg);
-    #(DRIVE_NS);
+    #(DRIVE_NS + core_period_ns * real'(shift));
     rst_reg_n = 1'b1;
     shadow_reset();
     released = cycle;
     wait_results(earlier + 1, 20000);
-    $display("CTU held by the register reset: first result %0d clk_core cycles after release", cycle - released);
+    count = int'(cycle - released);
     wait_idle(20000);
+  endtask
+
+  // a held CTU released in each clk_core cycle of a clk_reg cycle
+  task automatic held_phases(int ctu, string label);
+    int count;
+    int shortest;
+    int longest;
+    int shift;
+    shortest = 1 << 30;
+    longest = 0;
+    for (shift = 0; DRIVE_NS + core_period_ns * real'(shift) < 2.0 * REG_HALF_NS; shift++) begin
+      held_through_ctu(ctu, EXACT, shift, count);
+      shortest = count < shortest ? count : shortest;
+      longest = count > longest ? count : longest;
+    end
+    $display("CTU held by the register reset, %s: first result %0d to %0d clk_core cycles after the last clk_core edge before release, released at %0d points of a clk_reg cycle",
+             label, shortest, longest, shift);
   endtask
 
   // Back-to-back reads cut by a register reset falling at every quarter clk_reg cycle. A read
