@@ -142,14 +142,16 @@ $(BUILD)/8_route.odb: $(STAMPS)/route
 	@grep "router violations" $(LOGS)/route.log
 
 eco: $(BUILD)/8_eco.odb
-$(STAMPS)/eco: flow/eco.tcl flow/extract.tcl $(CORNER_FLOW) $(CONSTRAINTS) $(BUILD)/8_route.odb FORCE
+$(STAMPS)/eco: flow/eco.tcl flow/eco_swap.tcl flow/extract.tcl $(CORNER_FLOW) $(CONSTRAINTS) $(BUILD)/8_route.odb FORCE
 	$(call stamp,$^,)
 $(BUILD)/8_eco.odb: $(STAMPS)/eco
 	$(call run,extract_route,env ODB=$(BUILD)/8_route.odb SPEF=$(BUILD)/8_route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 	$(call run,extract_eco,env ODB=$(BUILD)/8_eco.odb SPEF=$(BUILD)/8_eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,eco_swap,$(OPENROAD) flow/eco_swap.tcl)
 	$(call run,eco_check,$(OPENROAD) flow/eco_check.tcl)
 	@grep -E "repair:|router violations|routed again" $(LOGS)/eco.log
+	@grep -E "^swap:" $(LOGS)/eco_swap.log
 	@cat $(BUILD)/reports/eco_summary.txt
 
 trunk: $(BUILD)/8_trunk.odb
