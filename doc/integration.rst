@@ -242,13 +242,13 @@ both clocks from one waveform, so hold between ``clk_core`` and ``clk_reg`` is t
 repaired in shift and capture, and a capture cycle may pulse both clocks. Only ``func``
 leaves that hold untimed, where the clocks are asynchronous.
 
-======  ============  ==========  ==============
-Chains  Clock         Flops each  At ``scan_out``
-======  ============  ==========  ==============
-0 to 5  ``clk_core``  1,564       as shifted in
-6       ``clk_core``  1,563       inverted
-7       ``clk_reg``   174         as shifted in
-======  ============  ==========  ==============
+==========  ============  ==========  ==============
+Chains      Clock         Flops each  At ``scan_out``
+==========  ============  ==========  ==============
+0, 1, 3, 5  ``clk_core``  1,604       as shifted in
+2, 4, 6     ``clk_core``  1,603       inverted
+7           ``clk_reg``   174         as shifted in
+==========  ============  ==========  ==============
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
