@@ -114,6 +114,74 @@ dict for {name mean} $means {
 }
 puts "clock balance buffers: $delay_count"
 
+# Branch roots at row ends
+# A row that ends at a macro is fed over M1 alone beyond its last supply stack. The south-east branch buffer sits at
+# the end of the channel between the list macros, with its root buffer and a balance buffer beside it, and their
+# current on that rail end gave a static drop of 2.19% in the first build of release 1.5. A branch buffer more than
+# 3 um beyond the last VDD stack of its row therefore moves to that stack, together with the clock cells within 2 um
+# of it, and the legalizer below places them.
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+      lappend vdd_straps [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [$sbox yMin] [$sbox yMax]]
+    }
+  }
+}
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set moved 0
+foreach branch [$block getInsts] {
+  if {![string match clk_branch_* [$branch getName]]} {
+    continue
+  }
+  set box [$branch getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set shift 0
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] != [$box yMin] || [$rbox xMin] > $centre || [$rbox xMax] < $centre} {
+      continue
+    }
+    set stacks {}
+    foreach strap $vdd_straps {
+      lassign $strap x low high
+      if {$x >= [$rbox xMin] && $x <= [$rbox xMax] && $low <= [$rbox yMin] && $high >= [$rbox yMax]} {
+        lappend stacks $x
+      }
+    }
+    if {![llength $stacks]} {
+      break
+    }
+    set right [tcl::mathfunc::max {*}$stacks]
+    set left [tcl::mathfunc::min {*}$stacks]
+    if {[$rbox xMax] < [$core xMax] && $centre - $right > 3 * $dbu} {
+      set shift [expr {$right - $centre}]
+    } elseif {[$rbox xMin] > [$core xMin] && $left - $centre > 3 * $dbu} {
+      set shift [expr {$left - $centre}]
+    }
+    break
+  }
+  if {!$shift} {
+    continue
+  }
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk* $name] || [string match clk_trunk_* $name]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    if {abs(([$ibox xMin] + [$ibox xMax]) / 2 - $centre) <= 2 * $dbu &&
+        abs(([$ibox yMin] + [$ibox yMax]) / 2 - $centre_y) <= 2 * $dbu} {
+      $inst setLocation [expr {[$ibox xMin] + $shift}] [$ibox yMin]
+      puts [format "moved to the last stack of its row: %s by %.2f um" $name [expr {$shift / double($dbu)}]]
+      incr moved
+    }
+  }
+}
+puts "clock cells moved to a stack: $moved"
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # Hold margin
