@@ -118,8 +118,9 @@ puts "clock balance buffers: $delay_count"
 # A row that ends at a macro is fed over M1 alone beyond its last supply stack. The south-east branch buffer sits at
 # the end of the channel between the list macros, with its root buffer and a balance buffer beside it, and their
 # current on that rail end gave a static drop of 2.19% in the first build of release 1.5. A branch buffer more than
-# 3 um beyond the last VDD stack of its row therefore moves to that stack, together with the clock cells within 2 um
-# of it, and the legalizer below places them.
+# 3 um beyond the last VDD stack of its row therefore moves to 2 um short of that stack, together with the clock
+# cells within 2 um of it, and the legalizer below places them. Right at the stack, the cells' pins left the router
+# a short on M1 beside the stack's vias.
 set vdd_straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach sbox [$swire getWires] {
@@ -156,9 +157,9 @@ foreach branch [$block getInsts] {
     set right [tcl::mathfunc::max {*}$stacks]
     set left [tcl::mathfunc::min {*}$stacks]
     if {[$rbox xMax] < [$core xMax] && $centre - $right > 3 * $dbu} {
-      set shift [expr {$right - $centre}]
+      set shift [expr {$right + 2 * $dbu - $centre}]
     } elseif {[$rbox xMin] > [$core xMin] && $left - $centre > 3 * $dbu} {
-      set shift [expr {$left - $centre}]
+      set shift [expr {$left - 2 * $dbu - $centre}]
     }
     break
   }
