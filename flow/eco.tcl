@@ -119,8 +119,8 @@ puts "clock balance buffers: $delay_count"
 # the end of the channel between the list macros, with its root buffer and a balance buffer beside it, and their
 # current on that rail end gave a static drop of 2.19% in the first build of release 1.5. A branch buffer more than
 # 3 um beyond the last VDD stack of its row therefore moves to 2 um short of that stack, together with the clock
-# cells within 2 um of it, and the legalizer below places them. Right at the stack, the cells' pins left the router
-# a short on M1 beside the stack's vias.
+# cells within 2 um of it, and the legalizer below places them two sites clear of their neighbours. Moved next to
+# the flops there without that room, the cells' pins left the router shorts on M1.
 set vdd_straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach sbox [$swire getWires] {
@@ -131,7 +131,7 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
-set moved 0
+set moved {}
 foreach branch [$block getInsts] {
   if {![string match clk_branch_* [$branch getName]]} {
     continue
@@ -177,11 +177,14 @@ foreach branch [$block getInsts] {
         abs(([$ibox yMin] + [$ibox yMax]) / 2 - $centre_y) <= 2 * $dbu} {
       $inst setLocation [expr {[$ibox xMin] + $shift}] [$ibox yMin]
       puts [format "moved to the last stack of its row: %s by %.2f um" $name [expr {$shift / double($dbu)}]]
-      incr moved
+      lappend moved $name
     }
   }
 }
-puts "clock cells moved to a stack: $moved"
+if {[llength $moved]} {
+  set_placement_padding -instances $moved -left 2 -right 2
+}
+puts "clock cells moved to a stack: [llength $moved]"
 
 repair_design -slew_margin 10 -cap_margin 10
 
