@@ -9,12 +9,10 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.4 run (record ``runs/r5_release.rst``) and are byte-identical
-to those of release 1.3. Runs P6, P7, release 1.0 (R1), release 1.1 (R2), release 1.2
-(R3) and release 1.3 (R4) are earlier passes, kept for comparison, and R5 is release
-1.4, the signed-off release. Two clean builds of release 1.2's commit gave the same final
-database and the same views at ``THREADS=8`` on one machine, and the release 1.4 build,
-a clean build of one commit, repeated the release 1.3 build at every stage.
+database of the release 1.5 run (R6, record ``runs/r6_release.rst``). Runs P6, P7 and
+releases 1.0 to 1.4 (R1 to R5) are earlier passes, kept for comparison. Release 1.5
+changes the RTL of the candidate unit and the search control, so its netlist, layout and
+views differ from those of R5, while the outline, the macro places and the pins stay.
 
 Views
 -----
@@ -65,7 +63,7 @@ and held the block's metal to spacing and shorts against them.
 ``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
 writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
 placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
-of the release 1.4 run, equal to that of releases 1.2 and 1.3.
+of the release 1.5 run, equal to that of releases 1.2 to 1.4.
 
 =======================  ===================  ========  ========  ===========
 Instance                 Master               x (um)    y (um)    Orientation
@@ -117,40 +115,46 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  SS      R2       263.8 ps         228.1 ps       307.8 ps
 ``clk_core``  SS      R3       262.1 ps         227.8 ps       312.4 ps
 ``clk_core``  SS      R5       264.7 ps         228.4 ps       315.3 ps
+``clk_core``  SS      R6       266.1 ps         232.7 ps       323.3 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
 ``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
 ``clk_core``  FF      R2       179.4 ps         156.1 ps       209.7 ps
 ``clk_core``  FF      R3       179.5 ps         155.2 ps       210.7 ps
 ``clk_core``  FF      R5       180.2 ps         155.8 ps       211.7 ps
+``clk_core``  FF      R6       180.7 ps         154.7 ps       223.1 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
 ``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
 ``clk_reg``   SS      R2       68.1 ps          54.6 ps        80.3 ps
 ``clk_reg``   SS      R3       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   SS      R5       66.4 ps          57.1 ps        77.7 ps
+``clk_reg``   SS      R6       66.5 ps          57.0 ps        77.4 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
 ``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
 ``clk_reg``   FF      R2       44.9 ps          33.9 ps        53.7 ps
 ``clk_reg``   FF      R3       41.7 ps          35.6 ps        49.5 ps
 ``clk_reg``   FF      R5       41.7 ps          35.6 ps        49.5 ps
+``clk_reg``   FF      R6       42.2 ps          36.0 ps        49.6 ps
 ============  ======  =======  ===============  =============  ===========
 
 The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1),
-9.9 ps (R2), 13.2 ps (R3) and 12.1 ps (R5) of the mean at SS, against a limit of 62.5 ps.
+9.9 ps (R2), 13.2 ps (R3), 12.1 ps (R5) and 17.7 ps (R6) of the mean at SS, against a
+limit of 62.5 ps.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.4, equal to those of release 1.3, give 230.6 to 300.2 ps at SS and 159.4 to
-200.3 ps at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both
-edges and their tables), and 47.2 to 58.4 ps and 31.8 to 40.9 ps for ``clk_reg``
-(release 1.2: 230.0 to 297.3 ps and 158.9 to 199.2 ps for ``clk_core``). The spine must be balanced against the views that are integrated, since
-each run's tree differs (run P6's models gave 275.6 to 348.7 ps at SS). The clock pins
-load 3.18 fF (``clk_core``) and 4.54 fF (``clk_reg``) in the SS model.
+The committed models of release 1.5 give 235.1 to 303.0 ps at SS and 158.3 to 210.0 ps
+at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both edges), and
+47.5 to 58.7 ps and 32.4 to 41.4 ps for ``clk_reg`` (release 1.4: 230.6 to 300.2 ps and
+159.4 to 200.3 ps for ``clk_core``). The spine must be balanced against the views that
+are integrated, since each run's tree differs (run P6's models gave 275.6 to 348.7 ps at
+SS). The clock pins load 3.18 fF (``clk_core``) and 4.36 fF (``clk_reg``) in the SS
+model.
 
-The smallest hold margin inside the block is +5.8 ps at FF (R5), on scan inputs of
-neighbouring flops in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
+The smallest hold margin inside the block is +5.6 ps at FF (R6), on a scan input of a
+flop in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
 worse than the block's own sign-off, so a chip-level hold miss of that size inside
 ``dmvd`` should be read against this figure first.
 
@@ -166,7 +170,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.4 (equal to those of releases 1.2 and 1.3 and run P6):
+Pin sides and port budgets, abstract of release 1.5 (equal to those of releases 1.2 to 1.4 and run P6):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -189,7 +193,8 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of release 1.4, equal to those of releases 1.2 and 1.3, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
+y = 2.1 to 165.8 um. The abstract of release 1.5, equal to those of releases 1.2 to
+1.4, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
 Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
 shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
@@ -208,14 +213,17 @@ R1   1.81%         1.66%         109.3 mW
 R2   1.81%         1.65%         109.4 mW
 R3   1.83%         1.60%         109.4 mW
 R5   1.83%         1.59%         109.4 mW
+R6   2.19%         1.80%         106.9 mW
 ===  ============  ============  ===============
 
-R1, R2, R3 and R5 are the release 1.0, 1.1, 1.2 and 1.4 runs; the release 1.3 run (R4)
-recorded no sign-off figures.
+R1, R2, R3, R5 and R6 are the release 1.0, 1.1, 1.2, 1.4 and 1.5 runs; the release 1.3
+run (R4) recorded no sign-off figures. R6 misses the limit on ``VDD`` at one rail end in
+the channel between the list macros, and its workload run also holds the first-CU CTUs
+with idle cycles between them, so its power is not comparable with the earlier runs'.
 
-The drop of the SoC grid down to the straps adds to these figures. If the SoC holds the
-whole path to 2%, its own grid may drop about 0.17% on ``VDD`` and 0.41% on ``VSS`` at
-the block with the release 1.4 layout.
+The drop of the SoC grid down to the straps adds to these figures. With the release 1.5
+layout the block alone exceeds 2% on ``VDD``, so no share of the limit is left for the
+SoC grid on that rail; on ``VSS`` about 0.20% is left.
 
 Resets
 ------
@@ -252,8 +260,7 @@ Chains      Clock         Flops each  At ``scan_out``
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
-through all eight chains of the final netlists of runs P6, P7 and the three release runs with
-these lengths and
+through all eight chains of the final netlist of release 1.5 with these lengths and
 polarities. The four flops of the reset synchronizers are not in any chain.
 
 Estimates from the SRAM models
@@ -265,7 +272,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7, R1, R2, R3 and R5), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1, R2, R3, R5 and R6), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -292,7 +299,8 @@ Automotive changes by script
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
        corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2,
-       R3 and R5).
+       R3, R5 and R6). Since R6 it also requires that shift and capture time hold
+       between the two clocks.
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
    * - ``flow/groute.tcl``, ``set_routing_layers -clock M6-M7``, repeated in
@@ -301,7 +309,7 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2, R4 and R5 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       upper tree levels. R2, R4, R5 and R6 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
        13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
@@ -320,28 +328,32 @@ Automotive changes by script
        the end. No collateral changes; the stage's timing estimate still follows the
        second route of those nets.
      - The stage's log lists the guides that the second route took off M6-M7 (14 in R3,
-       R4 and R5) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
+       R4 and R5, 3 in R6) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
        M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's and R5's.
    * - ``flow/trunk.tcl``, trunk stage after the post-route stage
      - Routes a trunk net again wherever its wire runs below M6 with an end outside
        1.5 um of its own pins, with that layer blocked over the segment. The openings
        of the M5 blockage around trunk pins let the router jog a neighbouring leg
        there.
-     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, 0
+     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, R6:
+       none found, 0
        router violations, ``trunk_layers`` passes.
 
 Open
 ----
 
-Release 1.4 (R5) is signed off: ``make signoff SIGNOFF_ARGS=--release`` on its clean
-build gave SIGNOFF PASS and passed every own check (record of release 1.4). Its
-recording sign-off run was made on the release 1.3 build, which the release 1.4 build
-repeats byte for byte. What remains are margins and known weaknesses:
+Release 1.5 (R6) is not signed off. Its sign-off run passed every check except the
+static IR drop on ``VDD``, 2.19% against 2% at the east end of one rail in the channel
+between the list macros, where three clock cells draw their current over 6.5 um of M1
+past the channel's only ``VDD`` stack. Release 1.4 (R5) is the last signed-off release,
+and its views differ from these. What remains besides the drop:
 
-- Hold is +5.8 ps at FF (R5), the smallest margin of the block.
-- IR drop is 1.83% on ``VDD`` against 2%, which leaves the SoC grid little.
-- Sign-off counts mutant 94 as a survivor. It changes no behaviour at the ports, and
+- Hold is +5.6 ps at FF (R6), the smallest margin of the block, and the worst data
+  transition is 89.4 ps against 90 ps.
+- Sign-off counts mutant 93 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.
+- No bench run takes a snapshot copy again after a register reset, because at 800 and
+  200 MHz the synchronized acknowledge never falls inside the settle cycles.
 - DRC ran on the 89 windows of 442 that sign-off draws, with the memories as black
   boxes; the chip-level merge checks the whole die with the memories' own layout.
 - The GDS files of releases 1.0 and 1.1 carry the memories' abstracts as drawn metal and

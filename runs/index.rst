@@ -118,6 +118,15 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 0
      - 89,696
      - 12,364 um2
+   * - Release 1.5
+     - GDS, views and full sign-off
+     - +174.4 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 94,194
+     - 12,848 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -134,10 +143,12 @@ from a clean build, but three trunk legs leave M6 and M7 again. Release 1.3 keep
 the global route's first trunk guides and adds a trunk stage, and its whole trunk lies on
 M6 and M7; its recording sign-off run did not finish, so it has no row (record below).
 Release 1.4 is a clean build of the same flow, byte-identical to the release 1.3 build,
-with the figures of a recording sign-off run (record below). ``final.png`` and
-``congestion.png`` are the pictures of the release 1.3 run, which the release 1.4 build
-drew again from the same final database, and ``signoff.csv`` holds the main figures of
-release 1.4 as ``signoff run --record`` wrote them, for the record check of later runs.
+with the figures of a recording sign-off run (record below). Release 1.5 changes the
+RTL so that the first 16x16 CU of a CTU meets 350 cycles, times and repairs hold
+between the clocks in the test modes, and adds cell swaps after the post-route repair;
+its sign-off misses the IR drop limit on ``VDD`` (record below). ``final.png`` and ``congestion.png`` are the pictures of the release 1.5
+run, and ``signoff.csv`` holds the main figures of release 1.5 as ``signoff run
+--record`` wrote them, for the record check of later runs.
 DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
@@ -153,3 +164,4 @@ DRC counts up to release 1.1 include the markers of the memories' streamed abstr
    r3_release
    r4_release
    r5_release
+   r6_release

@@ -1,16 +1,16 @@
 name,figure,value
-dmvd,bench_ctu_cycles,5607
-dmvd,bench_cu16_cycles,348
-dmvd,cell_area_um2,12364
+dmvd,bench_ctu_cycles,5596
+dmvd,bench_cu16_cycles,344
+dmvd,cell_area_um2,12848.3
 dmvd,core_area_um2,40510.7
 dmvd,die_area_um2,42305.8
-dmvd,excepted_endpoints,816
+dmvd,excepted_endpoints,556
 dmvd,exceptions,12
-dmvd,hold_slack_ns,0.005778
+dmvd,hold_slack_ns,0.005633
 dmvd,max_delays_ns,11.25
 dmvd,period_ns,1.25
-dmvd,power_mw,109.393
-dmvd,setup_slack_ns,0.200316
-dmvd,synth_cells,74299
-dmvd,timed_endpoints,70883
-dmvd,wire_length_um,548736
+dmvd,power_mw,106.926
+dmvd,setup_slack_ns,0.174439
+dmvd,synth_cells,76602
+dmvd,timed_endpoints,72551
+dmvd,wire_length_um,564584
