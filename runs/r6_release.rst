@@ -36,7 +36,7 @@ components of each candidate side by side in two multiplier lanes, 6 issue cycle
 instead of 12, and ``search_ctrl`` launches a searched job once the place of its first
 usable candidate is written, while the other places are still being prepared; an
 assertion holds every later candidate launch to a finished preparation. The second lane
-costs 2,303 cells at synthesis (76,616 against 74,313).
+costs 2,303 cells at synthesis by the Yosys count (76,616 against 74,313).
 
 .. list-table::
    :header-rows: 1

@@ -36,13 +36,14 @@ the tree.
 ## Targets and results
 
 Figures come from the release 1.5 run (record `runs/r6_release.rst`) at commit
-`5128495`, whose build inputs are those of `fd46592`. Timing is sign-off's, on extracted parasitics with propagated clocks.
+`5128495`, whose build inputs are those of `fd46592`. Timing is sign-off's, on extracted
+parasitics with propagated clocks.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +174.4 ps (TT +340.6, FF +392.2) | release 1.5 sign-off | met |
 | Hold, all modes | 0 | +32.6 ps SS, +14.4 ps TT, +5.6 ps FF | release 1.5 sign-off | met |
-| Hold between `clk_core` and `clk_reg` in shift and capture | 0 | timed; +48.5 ps FF, +202.0 ps SS over the 129 endpoints from `clk_reg` | release 1.5 sign-off, our `sdc_readback` | met |
+| Hold between `clk_core` and `clk_reg` in shift and capture | 0 | timed by sign-off in both modes (worst capture hold +5.6 ps, on another path); the 129 endpoints from `clk_reg` keep +48.5 ps at FF and +202.0 ps at SS in OpenSTA on sign-off's parasitics | release 1.5 sign-off, our `sdc_readback`, record | met |
 | Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,072 ps at SS | release 1.5 sign-off | met |
 | 16x16 CU with the window resident | 350 cycles | 344 (first CU of a CTU, longest search), 299 for later CUs | bench `test=workload` | met |
 | Worst-case 64x64 CTU, window load included | 6,400 cycles | 5,596 | bench `test=workload` | met |
