@@ -59,8 +59,8 @@ set strap_pitch 10.8
 set strap_offset 5.4
 set m8_strap_width 0.288
 set m8_strap_offset 5.4
-set channel_strap_width 0.608
-set channel_strap_spacing 0.4
+# Long M9 edges must be 1 um apart, and pdngen drops a strap that comes closer to one of the other net
+set strap_gap 1.08
 set cut_pitch 0.114
 
 # Scan

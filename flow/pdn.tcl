@@ -23,41 +23,47 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -spacing [expr {$strap_pitch / 2.0 - $strap_width}]
 
-# Row segments that no M9 pair crosses, in the bank channels and beside the candidate banks, get a pair of their own.
-proc crossed {left right} {
-  global core_left core_right strap_pitch strap_offset strap_width
-  foreach shift [list 0 [expr {$strap_pitch / 2.0}]] {
-    set found 0
-    for {set x [expr {$core_left + $strap_offset + $shift}]} {$x < $core_right} {set x [expr {$x + $strap_pitch}]} {
-      if {$x >= $left && $x + $strap_width <= $right} {
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      return 0
-    }
-  }
-  return 1
+# End straps
+# A rail end fed from one side drops as much as a rail twice as long between two stacks. So a rail end more than half
+# a strap pitch from a strap of its net, beside a macro, in a bank channel or at the core edge, gets a strap of its
+# own, as near the end as the other net's straps allow. pdngen centres the first strap of a pair, a VSS one, on the
+# offset.
+set centres {VSS {} VDD {}}
+for {set x [expr {$core_left + $strap_offset}]} {$x < $core_right} {set x [expr {$x + $strap_pitch}]} {
+  dict lappend centres VSS $x
+  dict lappend centres VDD [expr {$x + $strap_pitch / 2.0}]
 }
-set segments {}
+set clearance [expr {$strap_width + $strap_gap}]
+set reach [expr {$strap_pitch / 2.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set left [expr {[$box xMin] / double($dbu)}]
   set right [expr {[$box xMax] / double($dbu)}]
-  if {![crossed $left $right]} {
-    lappend segments [list $left $right]
+  foreach net_name {VDD VSS} other {VSS VDD} {
+    foreach end [list $left $right] inwards {1 -1} {
+      set fed 0
+      foreach x [dict get $centres $net_name] {
+        if {$x + $strap_width / 2.0 >= $left && $x - $strap_width / 2.0 <= $right && abs($x - $end) <= $reach} {
+          set fed 1
+        }
+      }
+      if {$fed} {
+        continue
+      }
+      set x [expr {$end + $inwards * $strap_width / 2.0}]
+      foreach y [lsort -real [expr {$inwards > 0 ? "-increasing" : "-decreasing"}] [dict get $centres $other]] {
+        if {abs($x - $y) < $clearance} {
+          set x [expr {$y + $inwards * $clearance}]
+        }
+      }
+      # pdngen wants a whole strap width between the offset and the core edge
+      set x [expr {min(max($x, $core_left + $strap_width), $core_right - $strap_width)}]
+      add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$x - $core_left}] \
+        -number_of_straps 1 -nets $net_name
+      dict lappend centres $net_name $x
+      puts [format "end strap: %s at %.3f um" $net_name $x]
+    }
   }
-}
-foreach segment [lsort -unique $segments] {
-  lassign $segment left right
-  set pair [expr {2 * $channel_strap_width + $channel_strap_spacing}]
-  if {$right - $left < $pair} {
-    fail "row segment $left to $right is too narrow for a strap pair"
-  }
-  add_pdn_stripe -grid core -layer M9 -width $channel_strap_width -spacing $channel_strap_spacing \
-    -pitch [expr {2 * $pair}] -offset [expr {($left + $right - $pair) / 2.0 - $core_left}] -number_of_straps 1
-  puts [format "channel straps: %.3f to %.3f um" $left $right]
 }
 
 # Default via arrays break the cut spacing from V6 up, so every stack gets a wider cut pitch. Four cuts a level keep
@@ -219,6 +225,79 @@ if {[llength $touches]} {
   fail "[llength $touches] M8 straps touch the other supply net: [lrange $touches 0 4]"
 }
 puts "M8 straps: [llength [dict get $straps VDD]] VDD, [llength [dict get $straps VSS]] VSS, none touching the other net"
+
+# Long M9 edges of the two nets must be 1 um apart.
+set m9_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set close {}
+foreach first $m9_straps {
+  lassign $first net_a ax0 ay0 ax1 ay1
+  foreach second $m9_straps {
+    lassign $second net_b bx0 by0 bx1 by1
+    if {$net_a eq "VDD" && $net_b eq "VSS" && $ay0 < $by1 && $by0 < $ay1
+        && $ax0 < $bx1 + $dbu && $bx0 < $ax1 + $dbu} {
+      lappend close [format "%.3f and %.3f" [expr {$ax0 / double($dbu)}] [expr {$bx0 / double($dbu)}]]
+    }
+  }
+}
+if {[llength $close]} {
+  fail "[llength $close] M9 straps less than 1 um from one of the other net: [lrange $close 0 4]"
+}
+
+# Every rail end must lie within half a strap pitch of a stack of its net.
+set dead_ends {}
+foreach net_name {VDD VSS} {
+  set rails {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq $rail_layer} {
+          lappend stacks [$sbox getViaXY]
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq $rail_layer} {
+        lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x0 y0 x1 y1
+    set xs {}
+    foreach stack $stacks {
+      lassign $stack x y
+      if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
+        lappend xs $x
+      }
+    }
+    set xs [lsort -integer $xs]
+    if {![llength $xs]} {
+      lappend dead_ends [format "%s rail at y %.3f without a stack" $net_name [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      continue
+    }
+    foreach length [list [expr {[lindex $xs 0] - $x0}] [expr {$x1 - [lindex $xs end]}]] end [list $x0 $x1] {
+      if {$length > round($reach * $dbu)} {
+        lappend dead_ends [format "%s %.3f um at %.3f %.3f" $net_name [expr {$length / double($dbu)}] \
+          [expr {$end / double($dbu)}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      }
+    }
+  }
+}
+if {[llength $dead_ends]} {
+  fail "[llength $dead_ends] rail ends lie more than $reach um from a stack: [lrange $dead_ends 0 4]"
+}
+puts "rail ends: every one within $reach um of a stack"
 
 set unconnected {}
 foreach inst [$block getInsts] {
