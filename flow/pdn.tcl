@@ -28,6 +28,17 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -off
 # a strap pitch from a strap of its net, beside a macro, in a bank channel or at the core edge, gets a strap of its
 # own, as near the end as the other net's straps allow. pdngen centres the first strap of a pair, a VSS one, on the
 # offset.
+# The regular straps are centred on multiples of 0.108 um, the site width times two and the M1 pitch times three,
+# and so is an end strap, moved inwards. Off that grid its stack's V1 cuts came within 30 nm, corner to corner, of
+# the cuts on the pins of the cells beside it.
+set strap_grid 0.108
+proc snap_inwards {x inwards} {
+  global strap_grid
+  if {$inwards > 0} {
+    return [expr {ceil($x / $strap_grid - 1e-6) * $strap_grid}]
+  }
+  return [expr {floor($x / $strap_grid + 1e-6) * $strap_grid}]
+}
 set centres {VSS {} VDD {}}
 for {set x [expr {$core_left + $strap_offset}]} {$x < $core_right} {set x [expr {$x + $strap_pitch}]} {
   dict lappend centres VSS $x
@@ -50,14 +61,14 @@ foreach row [$block getRows] {
       if {$fed} {
         continue
       }
-      set x [expr {$end + $inwards * $strap_width / 2.0}]
+      # pdngen wants a whole strap width between the offset and the core edge
+      set x [expr {min(max($end + $inwards * $strap_width / 2.0, $core_left + $strap_width), $core_right - $strap_width)}]
+      set x [snap_inwards $x $inwards]
       foreach y [lsort -real [expr {$inwards > 0 ? "-increasing" : "-decreasing"}] [dict get $centres $other]] {
         if {abs($x - $y) < $clearance} {
-          set x [expr {$y + $inwards * $clearance}]
+          set x [snap_inwards [expr {$y + $inwards * $clearance}] $inwards]
         }
       }
-      # pdngen wants a whole strap width between the offset and the core edge
-      set x [expr {min(max($x, $core_left + $strap_width), $core_right - $strap_width)}]
       add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$x - $core_left}] \
         -number_of_straps 1 -nets $net_name
       dict lappend centres $net_name $x
