@@ -6,7 +6,8 @@ and the plan. Each finding below is a case worked through the plan that broke it
 second review of the plan and the requirements added findings S1 to S4, and a review
 of the clock structure of run P7 added C1 to C4, and a review of the release 1.1
 hand-off added H1 and H2, and the trunk of release 1.2 added H3. A review of release
-1.4 against the cycle target and the test modes added H4 to H6. The plan and the Interface document carry every fix marked
+1.4 against the cycle target and the test modes added H4 to H6, and the IR drop of
+release 1.5 added H7. The plan and the Interface document carry every fix marked
 adopted.
 
 .. list-table::
@@ -291,3 +292,18 @@ adopted.
        again.
      - ``tests/whitebox`` checkers bound into ``reg_file`` and ``reg_sync``. At 800 and
        200 MHz no run takes a copy again.
+   * - H7
+     - The static drop on ``VDD`` reached 2.19% against 2% in release 1.5, at the east
+       end of the rails in the channel between the list macros. Those rails ran 7.1 um
+       past the channel's only ``VDD`` strap, and a clock branch buffer, its root
+       buffer and a clock balance buffer sat at that end. The grid gave strap pairs only
+       to row segments that no regular pair crossed, and pdngen rebuilt some of those
+       pairs 0.40 to 0.55 um from a strap of the other net, where long M9 edges must be
+       1 um apart.
+     - high
+     - Adopted. Every rail end more than half a strap pitch (5.4 um) from a strap of
+       its net gets a strap of its own, at least 1.08 um from the other net's straps,
+       and the channel pairs are gone. The grid stage fails if a rail end lies more
+       than 5.4 um from a stack of its net or if two M9 straps of different nets come
+       within 1 um.
+     - Release 1.6 sign-off ``ir`` (VDD 1.22%, VSS 1.59%) and the grid stage's two checks.

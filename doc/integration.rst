@@ -9,10 +9,11 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.5 run (R6, record ``runs/r6_release.rst``). Runs P6, P7 and
-releases 1.0 to 1.4 (R1 to R5) are earlier passes, kept for comparison. Release 1.5
-changes the RTL of the candidate unit and the search control, so its netlist, layout and
-views differ from those of R5, while the outline, the macro places and the pins stay.
+database of the release 1.6 run (R7, record ``runs/r7_release.rst``). Runs P6, P7 and
+releases 1.0 to 1.5 (R1 to R6) are earlier passes, kept for comparison. Release 1.5
+changed the RTL of the candidate unit and the search control, and release 1.6 has the
+same RTL with a new supply grid, so its layout and views differ from those of R6. The
+outline, the macro places and the signal pins stay those of releases 1.2 to 1.5.
 
 Views
 -----
@@ -63,7 +64,7 @@ and held the block's metal to spacing and shorts against them.
 ``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
 writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
 placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
-of the release 1.5 run, equal to that of releases 1.2 to 1.4.
+of the release 1.6 run, equal to that of releases 1.2 to 1.5.
 
 =======================  ===================  ========  ========  ===========
 Instance                 Master               x (um)    y (um)    Orientation
@@ -116,6 +117,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  SS      R3       262.1 ps         227.8 ps       312.4 ps
 ``clk_core``  SS      R5       264.7 ps         228.4 ps       315.3 ps
 ``clk_core``  SS      R6       266.1 ps         232.7 ps       323.3 ps
+``clk_core``  SS      R7       267.5 ps         232.4 ps       314.9 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
 ``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
@@ -123,6 +125,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  FF      R3       179.5 ps         155.2 ps       210.7 ps
 ``clk_core``  FF      R5       180.2 ps         155.8 ps       211.7 ps
 ``clk_core``  FF      R6       180.7 ps         154.7 ps       223.1 ps
+``clk_core``  FF      R7       181.8 ps         154.8 ps       216.4 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
 ``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
@@ -130,6 +133,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_reg``   SS      R3       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   SS      R5       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   SS      R6       66.5 ps          57.0 ps        77.4 ps
+``clk_reg``   SS      R7       67.0 ps          57.1 ps        79.9 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
 ``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
@@ -137,23 +141,24 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_reg``   FF      R3       41.7 ps          35.6 ps        49.5 ps
 ``clk_reg``   FF      R5       41.7 ps          35.6 ps        49.5 ps
 ``clk_reg``   FF      R6       42.2 ps          36.0 ps        49.6 ps
+``clk_reg``   FF      R7       42.7 ps          36.1 ps        52.1 ps
 ============  ======  =======  ===============  =============  ===========
 
 The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1),
-9.9 ps (R2), 13.2 ps (R3), 12.1 ps (R5) and 17.7 ps (R6) of the mean at SS, against a
+9.9 ps (R2), 13.2 ps (R3), 12.1 ps (R5), 17.7 ps (R6) and 16.3 ps (R7) of the mean at SS, against a
 limit of 62.5 ps.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.5 give 235.1 to 303.0 ps at SS and 158.3 to 210.0 ps
+The committed models of release 1.6 give 234.4 to 293.4 ps at SS and 158.8 to 200.3 ps
 at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both edges), and
-47.5 to 58.7 ps and 32.4 to 41.4 ps for ``clk_reg`` (release 1.4: 230.6 to 300.2 ps and
-159.4 to 200.3 ps for ``clk_core``). The spine must be balanced against the views that
+47.5 to 60.2 ps and 32.4 to 43.3 ps for ``clk_reg`` (release 1.5: 235.1 to 303.0 ps and
+158.3 to 210.0 ps for ``clk_core``). The spine must be balanced against the views that
 are integrated, since each run's tree differs (run P6's models gave 275.6 to 348.7 ps at
-SS). The clock pins load 3.18 fF (``clk_core``) and 4.36 fF (``clk_reg``) in the SS
+SS). The clock pins load 3.18 fF (``clk_core``) and 4.37 fF (``clk_reg``) in the SS
 model.
 
-The smallest hold margin inside the block is +5.6 ps at FF (R6), on a scan input of a
+The smallest hold margin inside the block is +4.5 ps at FF (R7), on a scan input of a
 flop in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
 worse than the block's own sign-off, so a chip-level hold miss of that size inside
 ``dmvd`` should be read against this figure first.
@@ -170,7 +175,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.5 (equal to those of releases 1.2 to 1.4 and run P6):
+Pin sides and port budgets, abstract of release 1.6 (equal to those of releases 1.2 to 1.5 and run P6):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -193,10 +198,20 @@ Supply
 
 The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, with a
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
-y = 2.1 to 165.8 um. The abstract of release 1.5, equal to those of releases 1.2 to
-1.4, has 23 ``VDD`` and 27 ``VSS`` shapes on M9.
-Besides the regular straps they include an extra pair at x = 20.8 and 21.8 um and three
-shorter ``VSS`` shapes in the upper half from y = 79.9 um. The abstract blocks M1 to M9
+y = 2.1 to 165.8 um. Besides these regular straps, every rail end that lies more than
+5.4 um from a strap of its net has a strap of its own nearby, so the abstract of
+release 1.6 has 26 ``VDD`` and 30 ``VSS`` shapes on M9, all of full height (releases
+1.2 to 1.5 had 23 and 27, some of them shorter). No two straps of different nets are
+closer than 1 um. The extra straps lie at these x centres:
+
+========  ============================================================
+Net       x (um)
+========  ============================================================
+``VDD``   2.808, 128.520, 178.632, 249.048
+``VSS``   20.304, 43.092, 68.688, 184.032, 209.088, 219.888, 230.688
+========  ============================================================
+
+The abstract blocks M1 to M9
 over the whole die, and the SoC grid reaches the straps from above, through V9. It must
 contact every strap, at intervals along its length, because sign-off computes the
 block's drop with an ideal supply on every shape.
@@ -214,16 +229,18 @@ R2   1.81%         1.65%         109.4 mW
 R3   1.83%         1.60%         109.4 mW
 R5   1.83%         1.59%         109.4 mW
 R6   2.19%         1.80%         106.9 mW
+R7   1.22%         1.59%         106.9 mW
 ===  ============  ============  ===============
 
-R1, R2, R3, R5 and R6 are the release 1.0, 1.1, 1.2, 1.4 and 1.5 runs; the release 1.3
-run (R4) recorded no sign-off figures. R6 misses the limit on ``VDD`` at one rail end in
-the channel between the list macros, and its workload run also holds the first-CU CTUs
-with idle cycles between them, so its power is not comparable with the earlier runs'.
+R1, R2, R3, R5, R6 and R7 are the release 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 runs; the
+release 1.3 run (R4) recorded no sign-off figures. R6 missed the limit on ``VDD`` at one
+rail end in the channel between the list macros, which R7's end straps mend. From R6 on
+the workload run also holds the first-CU CTUs with idle cycles between them, so their
+power is not comparable with the earlier runs'.
 
-The drop of the SoC grid down to the straps adds to these figures. With the release 1.5
-layout the block alone exceeds 2% on ``VDD``, so no share of the limit is left for the
-SoC grid on that rail; on ``VSS`` about 0.20% is left.
+The drop of the SoC grid down to the straps adds to these figures. With the release 1.6
+layout about 0.78% of the limit is left for the SoC grid on ``VDD`` and about
+0.41% on ``VSS``.
 
 Resets
 ------
@@ -260,7 +277,7 @@ Chains      Clock         Flops each  At ``scan_out``
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
-through all eight chains of the final netlist of release 1.5 with these lengths and
+through all eight chains of the final netlist of release 1.6 with these lengths and
 polarities. The four flops of the reset synchronizers are not in any chain.
 
 Estimates from the SRAM models
@@ -272,7 +289,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7, R1, R2, R3, R5 and R6), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1, R2, R3, R5, R6 and R7), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -299,7 +316,7 @@ Automotive changes by script
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
        corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2,
-       R3, R5 and R6). Since R6 it also requires that shift and capture time hold
+       R3, R5, R6 and R7). Since R6 it also requires that shift and capture time hold
        between the two clocks.
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
@@ -309,7 +326,7 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2, R4, R5 and R6 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       upper tree levels. R2, R4, R5, R6 and R7 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
        13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
@@ -328,28 +345,24 @@ Automotive changes by script
        the end. No collateral changes; the stage's timing estimate still follows the
        second route of those nets.
      - The stage's log lists the guides that the second route took off M6-M7 (14 in R3,
-       R4 and R5, 3 in R6) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
+       R4 and R5, 3 in R6, 4 in R7) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
        M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's and R5's.
    * - ``flow/trunk.tcl``, trunk stage after the post-route stage
      - Routes a trunk net again wherever its wire runs below M6 with an end outside
        1.5 um of its own pins, with that layer blocked over the segment. The openings
        of the M5 blockage around trunk pins let the router jog a neighbouring leg
        there.
-     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, R6:
+     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, R6 and R7:
        none found, 0
        router violations, ``trunk_layers`` passes.
 
 Open
 ----
 
-Release 1.5 (R6) is not signed off. Its sign-off run passed every check except the
-static IR drop on ``VDD``, 2.19% against 2% at the east end of one rail in the channel
-between the list macros, where three clock cells draw their current over 6.5 um of M1
-past the channel's only ``VDD`` stack. Release 1.4 (R5) is the last signed-off release,
-and its views differ from these. What remains besides the drop:
+Release 1.6 (R7) is signed off. What remains:
 
-- Hold is +5.6 ps at FF (R6), the smallest margin of the block, and the worst data
-  transition is 89.4 ps against 90 ps.
+- Hold is +4.5 ps at FF (R7), the smallest margin of the block, and the worst data
+  transition is 88.6 ps against 90 ps.
 - Sign-off counts mutant 93 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.
 - No bench run takes a snapshot copy again after a register reset, because at 800 and

@@ -418,6 +418,19 @@ in 12 of every 32 rows and pushed the clock trunk down to M5. The grid stage rep
 each of these vias with the kit's ``VIA56``, which has the same cut and a 32 nm pad
 inside the pad of the via above.
 
+A rail end that is fed from one side drops as much as a rail twice as long between two
+stacks. So every rail end that lies more than half a strap pitch (5.4 um) from a strap
+of its net gets a strap of its own: beside the macros, in the bank channels and at the
+core edges. The grid stage puts it as near the end as the other net's straps allow,
+because long M9 edges must be 1 um apart and pdngen drops a strap that comes closer.
+For example, the rails in the channel between the list macros ran 7.1 um past the
+channel's only ``VDD`` strap, and the clock buffers at their east end took the drop to
+2.19% in release 1.5. With a ``VDD`` strap 3.5 um from that end the drop of release 1.6
+is 1.22% on ``VDD`` and 1.59% on ``VSS``. End straps are centred on multiples of
+0.108 um, as the regular straps are, so that their V1 cuts meet the cells' pins as the
+regular stacks' do. The stage fails if a rail end is left more than 5.4 um from a stack of its
+net, or if two M9 straps of different nets are less than 1 um apart.
+
 Test
 ----
 

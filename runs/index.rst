@@ -127,6 +127,15 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 0
      - 94,194
      - 12,848 um2
+   * - Release 1.6
+     - GDS, views and full sign-off
+     - +168.4 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0
+     - 94,187
+     - 12,847 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -146,9 +155,12 @@ Release 1.4 is a clean build of the same flow, byte-identical to the release 1.3
 with the figures of a recording sign-off run (record below). Release 1.5 changes the
 RTL so that the first 16x16 CU of a CTU meets 350 cycles, times and repairs hold
 between the clocks in the test modes, and adds cell swaps after the post-route repair;
-its sign-off misses the IR drop limit on ``VDD`` (record below). ``final.png`` and ``congestion.png`` are the pictures of the release 1.5
-run, and ``signoff.csv`` holds the main figures of release 1.5 as ``signoff run
---record`` wrote them, for the record check of later runs.
+its sign-off misses the IR drop limit on ``VDD`` (record below). Release 1.6 is release
+1.5 laid out again from the supply grid stage, with a strap at every rail end that lay
+more than 5.4 um from a strap of its net (record below). ``final.png`` and
+``congestion.png`` are the pictures of the release 1.6 run, and ``signoff.csv`` holds
+the main figures of release 1.6 as ``signoff run --record`` wrote them, for the record
+check of later runs.
 DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
@@ -165,3 +177,4 @@ DRC counts up to release 1.1 include the markers of the memories' streamed abstr
    r4_release
    r5_release
    r6_release
+   r7_release

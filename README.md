@@ -9,80 +9,73 @@ parametric error surface. One flat level, `dmvd`, on ASAP7 at 800 MHz, with twel
 
 ![Routed dmvd](runs/final.png)
 
-The picture is the routed and filled layout of the release 1.5 run, with the flops
+The picture is the routed and filled layout of the release 1.6 run, with the flops
 coloured by unit: window banks at the north corners, candidate lists on the south edge,
 the search datapath between them. `runs/congestion.png` is its global-route congestion
 map.
 
-**Release 1.5 is not signed off.** Its sign-off run gave SIGNOFF OPEN (29 passed, `ir` open): every check passed
-except `ir`, where the static drop on `VDD` is 2.19% against 2% at the end of one rail in
-the channel between the list macros (pending list and `runs/r6_release.rst`). Three
-post-route moves of the clock cells at that rail end left router violations, so the fix
-waits for a new layout from the supply grid stage. The release 1.5 run built the block
-from a clean clone of commit `cd85eea` with an empty build folder at `THREADS=10` and
-continued at `fd46592` from the post-route stage on, which added cell swaps for the last
-slew and hold misses. Its views are committed in `views/`. The whole clock trunk lies on
-M6 and M7 (our `trunk_layers`: 0.00 um elsewhere). Release 1.4 (commit `ce398a8`) is the
-last signed-off release.
+**Release 1.6 is signed off.** Its sign-off run gave SIGNOFF PASS (30 passed; not
+applicable: frozen, antenna, levels, record), and every own check passed. The release 1.6 run
+built the block from a clean clone of commit `5876734` with an empty build folder at
+`THREADS=10` and continued at `ca11071` from the supply grid stage on. Its views are
+committed in `views/`. The whole clock trunk lies on M6 and M7 (our `trunk_layers`:
+0.00 um elsewhere).
 
-Release 1.5 changes the candidate unit and the search control so that the first 16x16
+Release 1.6 is the RTL, constraints and flow of release 1.5 with a new supply grid.
+Release 1.5 changed the candidate unit and the search control so that the first 16x16
 CU of a CTU finishes within 350 cycles, times and repairs hold between `clk_core` and
 `clk_reg` in shift and capture, where one tester waveform drives both clocks, and gives
 the scale table's crossing the reason that the RTL bears out (record
-`runs/r6_release.rst`). The RTL changed at commit `34a75e2`, and the outline stays the
-one fixed at RTL freeze. No ECO script or metal patch of an earlier layout is kept in
-the tree.
+`runs/r6_release.rst`). Its layout missed the static IR drop limit on `VDD` (2.19%
+against 2%) at a rail end in the channel between the list macros. The grid stage now
+gives every rail end more than 5.4 um from a strap of its net a strap of its own, and
+keeps the M9 straps of the two nets 1 um apart (plan, section Power; record
+`runs/r7_release.rst`). The RTL last changed at commit `34a75e2`, and the outline stays
+the one fixed at RTL freeze. No ECO script or metal patch of an earlier layout is kept
+in the tree.
 
 ## Targets and results
 
-Figures come from the release 1.5 run (record `runs/r6_release.rst`) at commit
-`5128495`, whose build inputs are those of `fd46592`. Timing is sign-off's, on extracted
-parasitics with propagated clocks.
+Figures come from the release 1.6 run (record `runs/r7_release.rst`), signed off at
+commit `243114d`, whose build inputs are those of `ca11071`. Timing is sign-off's,
+on extracted parasitics with propagated clocks.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +174.4 ps (TT +340.6, FF +392.2) | release 1.5 sign-off | met |
-| Hold, all modes | 0 | +32.6 ps SS, +14.4 ps TT, +5.6 ps FF | release 1.5 sign-off | met |
-| Hold between `clk_core` and `clk_reg` in shift and capture | 0 | timed by sign-off in both modes (worst capture hold +5.6 ps, on another path); the 129 endpoints from `clk_reg` keep +48.5 ps at FF and +202.0 ps at SS in OpenSTA on sign-off's parasitics | release 1.5 sign-off, our `sdc_readback`, record | met |
-| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,072 ps at SS | release 1.5 sign-off | met |
+| Core clock at SS 0.63 V 100 C, 9% late derate, 40 ps uncertainty | 1.25 ns | setup WNS +168.4 ps (TT +336.4 ps, FF +388.3 ps) | release 1.6 sign-off | met |
+| Hold, all modes | 0 | +32.2 ps SS, +14.1 ps TT, +4.5 ps FF | release 1.6 sign-off | met |
+| Hold between `clk_core` and `clk_reg` in shift and capture | 0 | timed by sign-off in both modes (worst capture hold +4.5 ps, on another path); the 129 endpoints from `clk_reg` keep +45.6 ps at FF and +198.8 ps at SS in OpenSTA on sign-off's parasitics | release 1.6 sign-off, our `sdc_readback`, record | met |
+| Register clock and test modes | 5.0 ns, 10 ns | met; shift and capture setup +7,067 ps at SS | release 1.6 sign-off | met |
 | 16x16 CU with the window resident | 350 cycles | 344 (first CU of a CTU, longest search), 299 for later CUs | bench `test=workload` | met |
 | Worst-case 64x64 CTU, window load included | 6,400 cycles | 5,596 | bench `test=workload` | met |
 | Decision loop, last row read to next pass's first read | 11 cycles | 11 | `tests/loop/run.sh` | met |
-| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.8% at the floorplan | release 1.5 `outline` | met, fixed at freeze |
-| SLVT share | 28% of cells | 6.04% of 94,194 | release 1.5 `slvt_share` | met |
-| Size | 96,000 cells | 94,194 placed cells (76,602 synthesized) | release 1.5 sign-off | met |
-| Insertion delay, all sinks | 350 ps | 323.3 ps SS, 223.1 ps FF | release 1.5 `clock_skew` | met |
-| Skew, all sinks | 80 ps | 73.6 ps SS, 57.3 ps FF | release 1.5 `clock_skew` | met |
-| Trunk on M6-M7 apart from pin access | all | 582.3 um M6, 631.4 um M7, 0.00 um on other layers | release 1.5 `trunk_layers` (`make views`) | met |
-| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.5 `sdc_readback` | met |
-| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 89.4 ps data at SS, 57.4 ps clock | release 1.5 sign-off | met |
-| Gate-level bench on the final netlist | every run | all pass | release 1.5 sign-off | met |
-| Static IR drop | 2% per rail | 2.19% VDD (15.3 mV), 1.80% VSS | release 1.5 sign-off | **missed** (pending) |
-| Power on the workload at TT | estimate | 106.9 mW, 84.1 mW of it in the macros | release 1.5 sign-off | |
-| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers, memories as black boxes drawn as their LEF pins | release 1.5 sign-off | met |
-| DRC | 0 beyond a stock block | 0 on 89 of 442 windows | release 1.5 sign-off | met |
-| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.5 `tests/scan` | met |
-| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.5 `tests/reset_x` | met |
+| Outline | 3:2 at 53% | die 251.910 x 167.940 um (42,305.8 um2), core 247.590 x 163.620 um (40,510.7 um2), 53.8% at the floorplan | release 1.6 `outline` | met, fixed at freeze |
+| SLVT share | 28% of cells | 6.04% of 94,187 | release 1.6 `slvt_share` | met |
+| Size | 96,000 cells | 94,187 placed cells (76,602 synthesized) | release 1.6 sign-off | met |
+| Insertion delay, all sinks | 350 ps | 314.9 ps SS, 216.4 ps FF | release 1.6 `clock_skew` | met |
+| Skew, all sinks | 80 ps | 65.5 ps SS, 50.5 ps FF | release 1.6 `clock_skew` | met |
+| Trunk on M6-M7 apart from pin access | all | 584.0 um M6, 624.5 um M7, 0.00 um on other layers | release 1.6 `trunk_layers` (`make views`) | met |
+| 9% late derate and 60 ps clock transition as sign-off reads them | every mode and corner | 1.09, 60 ps and 90 ps in all nine | release 1.6 `sdc_readback` | met |
+| Max transition 90 ps data, 60 ps clock | sign-off | 0 pins over; worst 88.6 ps data at SS, 50.2 ps clock | release 1.6 sign-off | met |
+| Gate-level bench on the final netlist | every run | all pass | release 1.6 sign-off | met |
+| Static IR drop | 2% per rail | 1.22% VDD, 1.59% VSS | release 1.6 sign-off | met |
+| Power on the workload at TT | estimate | 106.9 mW, 84.1 mW of it in the macros | release 1.6 sign-off | |
+| LVS, routing | 0 | 0 shorts, 0 opens, 0 router markers, memories as black boxes drawn as their LEF pins | release 1.6 sign-off | met |
+| DRC | 0 beyond a stock block | 0 on 89 of 442 windows | release 1.6 sign-off | met |
+| Scan chains | 8 chains flushed | all pass on `final.v` | release 1.6 `tests/scan` | met |
+| Four-state reset | no unknown control output | pass on the RTL and `final.v` | release 1.6 `tests/reset_x` | met |
 | Bench, coverage, mutants | sign-off bars | pass; lines 99.5%, branches 98.6%; mutant 93 caught only by `tests/whitebox` | sign-off, in CI | met |
-| Faults of the own checks | each turns its check to fail | 11 of 11 | release 1.5 sign-off | met |
-| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.5 `make views` | met |
+| Faults of the own checks | each turns its check to fail | 11 of 11 | release 1.6 sign-off | met |
+| Hand-off views | build and read back | all read back, 14 phantom memories at their DEF places; LEF and Liberty committed in `views/` | release 1.6 `make views` | met |
 
 ## What is open
 
-- Static IR drop on `VDD` is 2.19% (15.3 mV) against 2%, at the east end of the rail at
-  y = 42.39 um in the channel between the list macros. The rail runs 6.5 um of M1 past
-  the channel's only `VDD` stack to the south-east branch buffer, its root buffer and a
-  clock balance buffer. Three post-route moves of these cells towards the stack each
-  left 2 to 5 router violations beside them. The fix is a stack at such row ends, or
-  branch buffers kept clear of them, in a new layout. Release 1.5 is not signed off
-  until then.
-- Hold at FF is +5.6 ps, the smallest margin of the block, on a scan input inside
-  `u_search`. The worst data transition is 89.4 ps against 90 ps.
+- Hold at FF is +4.5 ps, the smallest margin of the block, on a scan input of the search controller (`u_search.ctrl.sub_state[10]_reg/SI`). The worst data
+  transition is 88.6 ps against 90 ps.
 - The post-route stage mends its last slew and hold misses by swapping cells for their
-  twins of another threshold voltage (seven drivers faster, three buffers slower in
-  release 1.5). Its hold repair had put weak hold buffers in front of the list write
-  data where it crosses the east list macro on M6.
-- No `--release` run was made on the release 1.5 build; the record in
+  twins of another threshold voltage (one driver faster and three buffers slower in release 1.6). Its hold repair puts weak
+  hold buffers in front of the list write data where it crosses the east list macro on M6.
+- No `--release` run was made on the release 1.6 build; the record in
   `runs/signoff.csv` comes from its recording run.
 - DRC ran on the 89 of 442 windows that sign-off draws, with the memories as black boxes
   drawn as their LEF pins, not on the whole die.
@@ -98,8 +91,12 @@ parasitics with propagated clocks.
   stopped the router with DRT-1231 before.
 - The standalone SDC of mode shift, read back in OpenSTA, gives more setup than sign-off,
   because OpenSTA passes no clock through a gate whose enable is held at 1 and so takes
-  another reference register for the port budgets (459 ps at SS in release 1.5). Func and
+  another reference register for the port budgets (464 ps at SS in release 1.6). Func and
   capture agree.
+- Release 1.6 adds supply straps to the abstract (26 `VDD` and 30 `VSS` on M9 against 23
+  and 27), so the SoC grid must contact the new ones too (Integration notes, section
+  Supply). Release 1.5 is not signed off, and release 1.4 (commit `ce398a8`) is the last
+  signed-off release before this one.
 - Releases 1.0 and 1.1 streamed the memories' LEF abstracts into their GDS as drawn
   metal; their GDS files must not be merged at chip level (Integration notes, section
   Memories in the GDS).
@@ -135,7 +132,7 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | Automotive scripts | `scripts/automotive/liberty_slew.py`, derates in `constraints/common.sdc`, clock layer rule and kept trunk guides in `flow/groute.tcl`, trunk stage `flow/trunk.tcl` | `make libs`, each stage |
 | GDS, netlists, SPEF, standalone SDC | `build/dmvd/views/` | `make views` |
 | LEF abstract and Liberty models at SS, TT, FF | `views/` (generated, held to the build by sign-off's `rebuilt`) | `make views` |
-| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r6_release.rst` | `make trunk-report` |
+| Clock trunk length by layer | `build/dmvd/views/trunk_layers.txt`, release lines in `runs/r7_release.rst` | `make trunk-report` |
 | Documents | `doc/` (plan, interface, integration notes, design review) | |
 | Sign-off configuration and open items | `signoff/` | `make signoff` |
 | Run table, records, pictures | `runs/` | `make signoff` draws the pictures |
@@ -154,4 +151,4 @@ counts. They measure targets that sign-off does not judge, and sign nothing off.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | plan, interface specification, integration notes and design review |
 | runs/ | run table, run records and the layout picture |
-| views/ | LEF abstract and Liberty models of the release 1.5 run, generated by `make views` |
+| views/ | LEF abstract and Liberty models of the release 1.6 run, generated by `make views` |
