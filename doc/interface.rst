@@ -541,17 +541,17 @@ and a result beat counts at the edge that takes it, with ``mv_ready`` high.
        ``mv_ready`` is high
      - ``unusable``, ``scale``, ``regs``, ``reset_reg``
    * - first result of a CTU held by ``rst_reg_n``
-     - 68 ``clk_core`` cycles after the last ``clk_core`` edge before release when the
-       list starts with a CU whose first unit is unrefined, up to 346 when it is
-       searched in full
+     - 67 to 69 ``clk_core`` cycles after the last ``clk_core`` edge before release
+       when the list starts with a CU whose first unit is unrefined, up to 347 when it
+       is searched in full
      - ``reset_reg``
 
 Inside the block, ``win_ready`` rises two ``clk_core`` edges after the last bank read of
 the previous CTU (seen on the internal signals in runs ``workload``, ``mixed`` and
-``unusable``). The first result beat comes later when sets without a CU precede the
-first CU. The last result beat of a CTU's first 16x16 CU comes up to 344 cycles after
-the later of the 768th window beat and the closing set, and that of a later 16x16 CU up
-to 299 cycles after the CU before it (run ``workload``).
+``unusable``). Sets without a CU ahead of a CU add nothing to these times. The last
+result beat of a CTU's first 16x16 CU comes up to 344 cycles after the later of the
+768th window beat and the closing set, and that of a later 16x16 CU up to 321 cycles
+after the CU before it (run ``workload``).
 
 Test modes
 ----------

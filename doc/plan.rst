@@ -34,7 +34,8 @@ Units
    * - ``dmvd``
      - top level, SRAM wrappers, clock gates and reset synchronizers
    * - ``cand_in``
-     - candidate port, skid buffer, writes the filling candidate list
+     - candidate port, skid buffer, writes the filling candidate list and its map of
+       the sets that carry a CU
    * - ``cand_unit``
      - sequences CTUs, reads each CU, splits it into units, mirrors candidates, checks
        their use, issues one job for each unit
@@ -225,7 +226,11 @@ load is marked complete four cycles after its 768th beat, the CU's set is read f
 the list macro (2 cycles), its six candidates are mirrored with the x and y components
 side by side (10), the job is handed to the search (2), and the place of the first
 candidate is prepared (5). With these 23 cycles the first unit takes at most 347
-cycles against 350. For a later unit the front end runs under the search before it.
+cycles against 350. The read costs 2 cycles wherever the CU stands in the list,
+because ``cand_in`` keeps a map of the sets that carry a CU and ``cand_unit`` reads
+only those. For a later unit the front end runs under the search before it, unless
+that search is short. After a unit without a usable candidate nothing hides it, and
+the next 16x16 CU ends up to 321 cycles after the CU before.
 A CTU of sixteen 16x16 CUs needs its 768 window beats plus 23 + 16 x 324 cycles,
 about 5,975 cycles against 6,400. At 800 MHz, 6,400 cycles per CTU is the 4K60 rate:
 2,040 CTUs per picture at 60 pictures per second use 98% of the clock. A larger CU is
@@ -236,7 +241,9 @@ every cycle. ``ctu_cycles`` runs from the first window beat of a CTU to its last
 result beat. ``cu16_cycles`` runs, for the first CU of a CTU, from the later of the
 last window beat and the closing set to the CU's last result beat, and for a later CU
 from the previous CU's last result beat to its own. The workload run includes the
-longest first-CU search there is, with the list closed both during and after the load.
+longest first-CU search there is, with the list closed both during and after the load,
+and the same CU behind 8 or 61 sets without a CU, and behind an unrefined CU and 61
+such sets.
 
 Floorplan
 ---------

@@ -209,8 +209,9 @@ def workload():
         case.ctu(window, close(sets), table)
     first_cu_ctus(case, table)
 
-    for stats in case.units:
-        assert all(u.usable == 6 and u.unit_passes == 3 and u.subblock_passes == 8 for u in stats)
+    units = [u for stats in case.units for u in stats]
+    assert sum(1 for u in units if not u.usable) == 1
+    assert all(u.usable == 6 and u.unit_passes == 3 and u.subblock_passes == 8 for u in units if u.usable)
     return case
 
 
@@ -231,7 +232,7 @@ def unrefined_cu(pair):
 
 
 def first_cu_ctus(case, table):
-    """Six CTUs for the worst first 16x16 CU, five of one CU and one of sixteen."""
+    """Nine CTUs for the worst first 16x16 CU, the last three with sets without a CU ahead of it."""
     window = ramp_window(case)
 
     # one CU in the list, closed during the load and then at four delays after it
@@ -241,6 +242,15 @@ def first_cu_ctus(case, table):
     # sixteen such CUs
     layout = [(x, y, 16, 16) for y in range(4) for x in range(4)]
     case.ctu(window, close([cu(x, y, w, h, LONGEST_SEARCH, 0) for x, y, w, h in layout]), table)
+
+    # few and many sets without a CU ahead of the CU
+    searched = cu(2, 1, 16, 16, LONGEST_SEARCH, 0, last=True)
+    for count in (8, 61):
+        case.ctu(window, [empty_set(last=False) for _ in range(count)] + [searched], table)
+
+    # the same behind an unrefined CU
+    unrefined = cu(3, 3, 16, 16, [(0x7FF0, 0)], 0)
+    case.ctu(window, [unrefined] + [empty_set(last=False) for _ in range(61)] + [searched], table)
 
 
 def mixed():

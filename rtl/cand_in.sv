@@ -19,7 +19,9 @@ module cand_in (
   output logic [255:0] list_wr_data,
   output logic [1:0] list_closed,
   output logic [1:0] list_has_cu,
+  output logic [1:0][5:0] list_first_cu,
   output logic [1:0][5:0] list_last_cu,
+  output logic [1:0][63:0] list_cu_map,
   input  logic [1:0] list_release
 );
 
@@ -93,9 +95,18 @@ module cand_in (
     end
   end
 
+  // CU map of each list
+  // Bits past a list's last CU can be left from an older list. The next-CU search never goes
+  // past the last CU, so it needs no clear.
   always_ff @(posedge clk) begin
+    if (write) begin
+      list_cu_map[fill_list][fill_count] <= set_has_cu;
+    end
     if (write && set_has_cu) begin
       list_last_cu[fill_list] <= fill_count;
+      if (!list_has_cu[fill_list]) begin
+        list_first_cu[fill_list] <= fill_count;
+      end
     end
   end
 

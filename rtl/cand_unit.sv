@@ -1,8 +1,9 @@
 // Turns each closed candidate list into search jobs, one for every 16x16 unit.
 // A CTU starts once its list is closed, its window is loaded and its scale snapshot is taken.
-// Each CU is read from the list macro, the x and y components of its six vectors are mirrored
-// side by side, one candidate per cycle through two pipelined multipliers, and the units are
-// then issued in raster order with the window fit of every candidate.
+// Only sets with a CU are read from the list macro, found by the CU map that cand_in keeps.
+// The x and y components of a CU's six vectors are mirrored side by side, one candidate per
+// cycle through two pipelined multipliers, and the units are then issued in raster order with
+// the window fit of every candidate.
 module cand_unit
   import dmvd_pkg::*;
 (
@@ -11,7 +12,9 @@ module cand_unit
 
   input  logic [1:0] list_closed,
   input  logic [1:0] list_has_cu,
+  input  logic [1:0][5:0] list_first_cu,
   input  logic [1:0][5:0] list_last_cu,
+  input  logic [1:0][63:0] list_cu_map,
   output logic [1:0] list_release,
   output logic [1:0] list_rd_ce,
   output logic [5:0] list_rd_addr,
@@ -63,6 +66,27 @@ module cand_unit
     return place;
   endfunction
 
+  // first set with a CU after the given one
+  function automatic logic [5:0] next_cu_of(input logic [63:0] map, input logic [5:0] index);
+    logic [63:0] later;
+    logic [2:0] group;
+    logic [2:0] member;
+    later = map & (~64'd1 << index);
+    group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (|later[8*g +: 8]) begin
+        group = 3'(g);
+      end
+    end
+    member = '0;
+    for (int m = 7; m >= 0; m--) begin
+      if (later[{group, 3'(m)}]) begin
+        member = 3'(m);
+      end
+    end
+    return {group, member};
+  endfunction
+
   // X = 16 + 16 unit + whole, taken modulo 128
   function automatic logic [6:0] position(input logic [6:0] whole, input logic [1:0] unit);
     return {whole[6:4] + {1'b0, unit} + 3'd1, whole[3:0]};
@@ -75,10 +99,10 @@ module cand_unit
 
   // list read
   logic [5:0] set_index;
+  logic [5:0] next_index;
   logic read_issue;
   logic read_wait;
   logic [205:0] set_data;
-  logic set_has_cu;
   logic set_is_last;
 
   // current CU
@@ -131,7 +155,6 @@ module cand_unit
 
   // set fields
   assign set_data = list_rd_data[ctu_list];
-  assign set_has_cu = (set_data[200:199] != 2'd3) && (set_data[202:201] != 2'd3);
   assign set_is_last = (set_index == list_last_cu[ctu_list]);
   assign list_rd_ce[0] = read_issue && !ctu_list;
   assign list_rd_ce[1] = read_issue && ctu_list;
@@ -169,7 +192,7 @@ module cand_unit
           if (start && list_has_cu[ctu_list]) begin
             state <= FETCH;
             load_pending <= 1'b0;
-            set_index <= '0;
+            set_index <= list_first_cu[ctu_list];
             read_issue <= 1'b1;
           end else if (start) begin
             state <= EMPTY;
@@ -188,14 +211,9 @@ module cand_unit
             if (set_is_last) begin
               list_release[ctu_list] <= 1'b1;
             end
-            if (set_has_cu) begin
-              state <= MIRROR;
-              unit_col <= '0;
-              unit_row <= '0;
-            end else begin
-              set_index <= set_index + 6'd1;
-              read_issue <= 1'b1;
-            end
+            state <= MIRROR;
+            unit_col <= '0;
+            unit_row <= '0;
           end
         end
         MIRROR: begin
@@ -215,7 +233,7 @@ module cand_unit
               ctu_list <= !ctu_list;
             end else begin
               state <= FETCH;
-              set_index <= set_index + 6'd1;
+              set_index <= next_index;
               read_issue <= 1'b1;
             end
           end
@@ -225,6 +243,12 @@ module cand_unit
         end
       endcase
     end
+  end
+
+  // Ready long before the CU's last unit issues, because the index holds through the fetch
+  // and the mirror. The list is closed while it is read, so its map holds still.
+  always_ff @(posedge clk) begin
+    next_index <= next_cu_of(list_cu_map[ctu_list], set_index);
   end
 
   // CU capture, unused candidates are cleared
@@ -255,7 +279,7 @@ module cand_unit
       sum_valid <= 1'b0;
       mirror_valid <= 1'b0;
     end else begin
-      if ((state == FETCH) && read_wait && set_has_cu) begin
+      if ((state == FETCH) && read_wait) begin
         mirror_active <= 1'b1;
         mirror_count <= '0;
       end else if (mirror_active) begin

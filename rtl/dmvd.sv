@@ -53,7 +53,9 @@ module dmvd
   logic [1:0][205:0] list_sets;
   logic [1:0] list_closed;
   logic [1:0] list_has_cu;
+  logic [1:0][5:0] list_first_cu;
   logic [1:0][5:0] list_last_cu;
+  logic [1:0][63:0] list_cu_map;
   logic [1:0] list_release;
 
   // windows
@@ -128,7 +130,9 @@ module dmvd
     .list_wr_data(list_wr_data),
     .list_closed(list_closed),
     .list_has_cu(list_has_cu),
+    .list_first_cu(list_first_cu),
     .list_last_cu(list_last_cu),
+    .list_cu_map(list_cu_map),
     .list_release(list_release)
   );
 
@@ -160,7 +164,9 @@ module dmvd
     .rst(core_rst),
     .list_closed(list_closed),
     .list_has_cu(list_has_cu),
+    .list_first_cu(list_first_cu),
     .list_last_cu(list_last_cu),
+    .list_cu_map(list_cu_map),
     .list_release(list_release),
     .list_rd_ce(list_rd_ce),
     .list_rd_addr(list_rd_addr),

@@ -27,7 +27,7 @@ module dmvd_tb;
   localparam int HOLD_FIRST_EDGE = 3;
   localparam int HOLD_EDGES = 5;
   localparam int REG_RELEASE_EDGES = 8;
-  localparam int FIRST_CU_CTUS = 6;
+  localparam int FIRST_CU_CTUS = 9;
 
   // ports
   logic clk_core = 1'b0;
@@ -1012,7 +1012,7 @@ module dmvd_tb;
     end
   endtask
 
-  // worst first 16x16 CU, on the last six CTUs of the case
+  // worst first 16x16 CU, on the last nine CTUs of the case
   task automatic first_cu_scenarios(int first);
     int delays [4] = '{2, 11, 20, 42};
     int load;
@@ -1056,6 +1056,24 @@ module dmvd_tb;
     $display("sixteen CUs: later CUs end %0d to %0d cycles after the CU before, CTU ends %0d cycles after its first window beat",
              spacing_min, spacing_max,
              beat_cycle[beat + ctu_beat_count(first + 5) - 1] - load_first_cycle[load % LOG_SIZE]);
+
+    // sets without a CU ahead of the CU, the list taken during the load
+    for (int ctu = first + 6; ctu < first + 8; ctu++) begin
+      load = loads_done;
+      list = lists_closed;
+      beat = beats_received;
+      push_ctu(ctu, 1'b0);
+      wait_idle(20000);
+      first_cu_counts($sformatf("%0d sets without a CU ahead", ctu_set_count(ctu) - 1), load, list, beat);
+    end
+
+    // the same behind an unrefined CU
+    beat = beats_received;
+    push_ctu(first + 8, 1'b0);
+    wait_idle(20000);
+    $display("unrefined CU and %0d sets without a CU ahead: searched CU result beats %0d to %0d cycles after the unrefined CU",
+             ctu_set_count(first + 8) - 2, beat_cycle[beat + 4] - beat_cycle[beat + 3],
+             beat_cycle[beat + 7] - beat_cycle[beat + 3]);
   endtask
 
   task automatic test_unusable();
