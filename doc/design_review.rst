@@ -7,7 +7,8 @@ second review of the plan and the requirements added findings S1 to S4, and a re
 of the clock structure of run P7 added C1 to C4, and a review of the release 1.1
 hand-off added H1 and H2, and the trunk of release 1.2 added H3. A review of release
 1.4 against the cycle target and the test modes added H4 to H6, and the IR drop of
-release 1.5 added H7. The plan and the Interface document carry every fix marked
+release 1.5 added H7. A review of the cycle budget against lists with sets without
+a CU added H8. The plan and the Interface document carry every fix marked
 adopted.
 
 .. list-table::
@@ -307,3 +308,15 @@ adopted.
        than 5.4 um from a stack of its net or if two M9 straps of different nets come
        within 1 um.
      - Release 1.6 sign-off ``ir`` (VDD 1.22%, VSS 1.59%) and the grid stage's two checks.
+   * - H8
+     - The longest first-CU search behind 61 sets without a CU ended 466 cycles after
+       the 768th window beat, and 443 cycles after an unrefined CU before it. The
+       candidate unit read every set, two cycles each, and no search hid that walk at
+       the start of a CTU or after a unit without a usable candidate. The budget
+       counted 2 cycles for the read.
+     - high
+     - Adopted. ``cand_in`` keeps a map of the sets that carry a CU, and ``cand_unit``
+       reads only those, so the read takes 2 cycles wherever the CU stands. A later
+       16x16 CU after an unrefined one ends up to 321 cycles after it.
+     - Bench run ``workload``, whose three CTUs with 8 and 61 such sets give 344 and
+       321 cycles, held by sign-off's goal ``bench_max_cu16_cycles``.

@@ -19,11 +19,72 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 
 # Trunk routes
 # The trunk keeps the guides of this first route to the end of the stage (see the trunk routes in the shared procedures).
-set off [trunk_guides_off_layer]
-if {[llength $off]} {
-  fail "the first global route takes the trunk off M6 and M7: [join $off {; }]"
+# Where a leg runs up a macro's pin channel, the router can give its layer range way and put it on M3 to M5 for tens of
+# um. Each such guide is then blocked on its layer, gcell by gcell outside the net's pin access, and the first route
+# is repeated, at most three times. The blockages are removed before the next route.
+proc off_layer_gcells {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines [$grid getGridX]
+  set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  set reach [expr {max(round(1.5 * [$block getDefUnits]), $step)}]
+  set cells {}
+  foreach net [trunk_nets] {
+    set windows [lmap box [net_pin_boxes $net] {
+      lassign $box left bottom right top
+      list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]
+    }]
+    foreach guide [net_guides $net] {
+      lassign $guide layer via left bottom right top
+      if {$layer in {M6 M7}} {
+        continue
+      }
+      for {set x $left} {$x < $right} {incr x $step} {
+        for {set y $bottom} {$y < $top} {incr y $step} {
+          set cell [list $layer $x $y [expr {min($x + $step, $right)}] [expr {min($y + $step, $top)}]]
+          set open 1
+          foreach window $windows {
+            lassign $window low_x low_y high_x high_y
+            if {[lindex $cell 3] > $low_x && $x < $high_x && [lindex $cell 4] > $low_y && $y < $high_y} {
+              set open 0
+              break
+            }
+          }
+          if {$open && $cell ni $cells} {
+            lappend cells $cell
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set tech [ord::get_db_tech]
+set closures {}
+for {set attempt 1} {1} {incr attempt} {
+  set off [trunk_guides_off_layer]
+  if {![llength $off]} {
+    break
+  }
+  if {$attempt > 3} {
+    fail "the first global route takes the trunk off M6 and M7 after three attempts: [join $off {; }]"
+  }
+  set cells [off_layer_gcells]
+  puts "first route $attempt: [llength $off] trunk guides off M6 and M7, [llength $cells] gcells blocked"
+  foreach line $off {
+    puts "  $line"
+  }
+  foreach cell $cells {
+    lassign $cell layer left bottom right top
+    lappend closures [odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top]
+  }
+  global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 }
 set trunk_routes [trunk_routes]
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
+}
 puts "trunk guides kept from the first route: [dict size $trunk_routes] nets, all on M6 and M7 outside pin access"
 
 # M5 under the trunk
