@@ -257,8 +257,9 @@ interpolators (14,066 cells each), the cost array (14,501) and the search contro
 (11,347). The planned size is corrected to about 75,000 cells.
 At RTL freeze the netlist's 9,961 um2 of cells with the macros at 53% gave a core of
 247.59 x 163.62 um inside a die of 251.91 x 167.94 um, and the floorplan keeps that
-outline. The current netlist has 10,264 um2 of cells, which with the macros fill 53.8%
-of the core at the floorplan.
+outline. The current netlist has 10,405 um2 of cells, which with the macros fill 54.2%
+of the core at the floorplan. The outline stays fixed, so the floorplan checks allow a
+later netlist 1.5 points of drift from 53%.
 
 - The L0 banks form a cluster of three columns and two rows at the north-west corner,
   and the L1 banks the same at the north-east corner, flush with the north edge. The

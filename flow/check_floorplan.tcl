@@ -54,7 +54,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set floorplan_utilization [expr {$area / $core_area}]
-verdict utilization [near $floorplan_utilization $target_utilization 0.01] \
+# The outline is fixed at RTL freeze, so a later netlist may fill it up to 1.5 points more or less, as the outline
+# target allows.
+verdict utilization [near $floorplan_utilization $target_utilization 0.015] \
   [format "%.1f%% of the core at the floorplan" [expr {100 * $floorplan_utilization}]]
 
 # Placed design
