@@ -9,11 +9,11 @@ port on ``clk_reg`` at 200 MHz. The Interface document specifies every port, and
 page gives what the SoC needs to place, clock, supply and test the block.
 
 Figures name the run they come from. The committed views are built from the final
-database of the release 1.6 run (R7, record ``runs/r7_release.rst``). Runs P6, P7 and
-releases 1.0 to 1.5 (R1 to R6) are earlier passes, kept for comparison. Release 1.5
-changed the RTL of the candidate unit and the search control, and release 1.6 has the
-same RTL with a new supply grid, so its layout and views differ from those of R6. The
-outline, the macro places and the signal pins stay those of releases 1.2 to 1.5.
+database of the release 1.7 run (R8, record ``runs/r8_release.rst``). Runs P6, P7 and
+releases 1.0 to 1.6 (R1 to R7) are earlier passes, kept for comparison. Release 1.7
+changes the RTL of the candidate unit, so its layout and timing views differ from those
+of R7. Its abstract equals that of release 1.6, and the outline, the macro places and
+the signal pins stay those of releases 1.2 to 1.6.
 
 Views
 -----
@@ -64,7 +64,7 @@ and held the block's metal to spacing and shorts against them.
 ``make views-check`` reads the GDS back and finds each instance at its DEF place, and it
 writes the list below to ``phantoms.txt``. The place is the lower-left corner of the
 placed outline, as in DEF, and FN is mirrored about the vertical axis. The list is that
-of the release 1.6 run, equal to that of releases 1.2 to 1.5.
+of the release 1.7 run, equal to that of releases 1.2 to 1.6.
 
 =======================  ===================  ========  ========  ===========
 Instance                 Master               x (um)    y (um)    Orientation
@@ -118,6 +118,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  SS      R5       264.7 ps         228.4 ps       315.3 ps
 ``clk_core``  SS      R6       266.1 ps         232.7 ps       323.3 ps
 ``clk_core``  SS      R7       267.5 ps         232.4 ps       314.9 ps
+``clk_core``  SS      R8       289.1 ps         252.9 ps       337.2 ps
 ``clk_core``  FF      P6       203.6 ps         175.4 ps       247.0 ps
 ``clk_core``  FF      P7       177.9 ps         152.9 ps       220.5 ps
 ``clk_core``  FF      R1       179.3 ps         156.2 ps       209.6 ps
@@ -126,6 +127,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_core``  FF      R5       180.2 ps         155.8 ps       211.7 ps
 ``clk_core``  FF      R6       180.7 ps         154.7 ps       223.1 ps
 ``clk_core``  FF      R7       181.8 ps         154.8 ps       216.4 ps
+``clk_core``  FF      R8       196.6 ps         170.5 ps       231.5 ps
 ``clk_reg``   SS      P6       79.2 ps          63.8 ps        93.5 ps
 ``clk_reg``   SS      P7       68.0 ps          54.5 ps        80.2 ps
 ``clk_reg``   SS      R1       67.9 ps          54.5 ps        80.1 ps
@@ -134,6 +136,7 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_reg``   SS      R5       66.4 ps          57.1 ps        77.7 ps
 ``clk_reg``   SS      R6       66.5 ps          57.0 ps        77.4 ps
 ``clk_reg``   SS      R7       67.0 ps          57.1 ps        79.9 ps
+``clk_reg``   SS      R8       66.0 ps          55.2 ps        75.9 ps
 ``clk_reg``   FF      P6       48.2 ps          36.6 ps        58.0 ps
 ``clk_reg``   FF      P7       44.8 ps          33.8 ps        53.7 ps
 ``clk_reg``   FF      R1       44.8 ps          33.8 ps        53.6 ps
@@ -142,26 +145,28 @@ Clock         Corner  Run      Mean (sign-off)  Earliest sink  Latest sink
 ``clk_reg``   FF      R5       41.7 ps          35.6 ps        49.5 ps
 ``clk_reg``   FF      R6       42.2 ps          36.0 ps        49.6 ps
 ``clk_reg``   FF      R7       42.7 ps          36.1 ps        52.1 ps
+``clk_reg``   FF      R8       41.3 ps          33.4 ps        47.6 ps
 ============  ======  =======  ===============  =============  ===========
 
 The flops behind the ports lie within 22.1 ps (run P6), 19.4 ps (run P7), 10.5 ps (R1),
-9.9 ps (R2), 13.2 ps (R3), 12.1 ps (R5), 17.7 ps (R6) and 16.3 ps (R7) of the mean at SS, against a
+9.9 ps (R2), 13.2 ps (R3), 12.1 ps (R5), 17.7 ps (R6), 16.3 ps (R7) and 13.7 ps (R8) of the mean at SS, against a
 limit of 62.5 ps.
 
 The Liberty models carry the latency as minimum and maximum clock-tree arcs on each clock
 pin, so the SoC timer takes it from the model and needs no latency setting of its own.
-The committed models of release 1.6 give 234.4 to 293.4 ps at SS and 158.8 to 200.3 ps
+The committed models of release 1.7 give 256.4 to 319.5 ps at SS and 174.9 to 217.5 ps
 at FF for ``clk_core`` (the minimum and maximum clock-tree arcs over both edges), and
-47.5 to 60.2 ps and 32.4 to 43.3 ps for ``clk_reg`` (release 1.5: 235.1 to 303.0 ps and
-158.3 to 210.0 ps for ``clk_core``). The spine must be balanced against the views that
-are integrated, since each run's tree differs (run P6's models gave 275.6 to 348.7 ps at
-SS). The clock pins load 3.18 fF (``clk_core``) and 4.37 fF (``clk_reg``) in the SS
-model.
+45.3 to 56.8 ps and 29.5 to 39.2 ps for ``clk_reg`` (release 1.6: 234.7 to 295.9 ps at
+SS for ``clk_core``). The tree of release 1.7 is about 20 ps longer, because its trunk
+legs have two more repeaters and every branch is balanced to the latest one. The spine
+must be balanced against the views that are integrated, since each run's tree differs
+(run P6's models gave 275.6 to 348.7 ps at SS). The clock pins load 3.15 fF
+(``clk_core``) and 4.50 fF (``clk_reg``) in the SS model.
 
-The smallest hold margin inside the block is +4.5 ps at FF (R7), on a scan input of a
-flop in ``u_search``. Flat timing of the SoC can read hold inside a block a few ps
-worse than the block's own sign-off, so a chip-level hold miss of that size inside
-``dmvd`` should be read against this figure first.
+The smallest hold margin inside the block is +8.7 ps at FF (R8), on
+the register port input ``reg_addr[2]`` into ``u_reg_file.address[2]_reg``. Flat timing of the SoC can read hold inside a block a few ps worse
+than the block's own sign-off, so a chip-level hold miss of that size inside ``dmvd``
+should be read against this figure first.
 
 Ports
 -----
@@ -175,7 +180,7 @@ block keeps the rest of the period less 40 ps of uncertainty. Minimum delays are
 the block meets hold for any SoC path that changes no earlier than the edge. Pins are
 24 nm wide.
 
-Pin sides and port budgets, abstract of release 1.6 (equal to those of releases 1.2 to 1.5 and run P6):
+Pin sides and port budgets, abstract of release 1.7 (equal to those of releases 1.2 to 1.6 and run P6):
 
 ==============  =========================  =====  =====  ====================  ==================
 Interface       Ports                      Side   Layer  Position              SoC budget in func
@@ -200,7 +205,7 @@ The block's supply pins are its M9 straps. They are vertical, 0.608 um wide, wit
 ``VDD`` and a ``VSS`` strap every 10.8 um, 5.4 um apart, and run over the core from
 y = 2.1 to 165.8 um. Besides these regular straps, every rail end that lies more than
 5.4 um from a strap of its net has a strap of its own nearby, so the abstract of
-release 1.6 has 26 ``VDD`` and 30 ``VSS`` shapes on M9, all of full height (releases
+releases 1.6 and 1.7 have 26 ``VDD`` and 30 ``VSS`` shapes on M9, all of full height (releases
 1.2 to 1.5 had 23 and 27, some of them shorter). No two straps of different nets are
 closer than 1 um. The extra straps lie at these x centres:
 
@@ -230,17 +235,18 @@ R3   1.83%         1.60%         109.4 mW
 R5   1.83%         1.59%         109.4 mW
 R6   2.19%         1.80%         106.9 mW
 R7   1.22%         1.59%         106.9 mW
+R8   1.08%         1.32%         106.4 mW
 ===  ============  ============  ===============
 
-R1, R2, R3, R5, R6 and R7 are the release 1.0, 1.1, 1.2, 1.4, 1.5 and 1.6 runs; the
+R1, R2, R3, R5, R6, R7 and R8 are the release 1.0, 1.1, 1.2, 1.4, 1.5, 1.6 and 1.7 runs; the
 release 1.3 run (R4) recorded no sign-off figures. R6 missed the limit on ``VDD`` at one
 rail end in the channel between the list macros, which R7's end straps mend. From R6 on
 the workload run also holds the first-CU CTUs with idle cycles between them, so their
-power is not comparable with the earlier runs'.
+power is not comparable with the earlier runs'. R8's workload has three more such CTUs.
 
-The drop of the SoC grid down to the straps adds to these figures. With the release 1.6
-layout about 0.78% of the limit is left for the SoC grid on ``VDD`` and about
-0.41% on ``VSS``.
+The drop of the SoC grid down to the straps adds to these figures. With the release 1.7
+layout about 0.92% of the limit is left for the SoC grid on ``VDD`` and about
+0.68% on ``VSS``.
 
 Resets
 ------
@@ -277,7 +283,7 @@ Chains      Clock         Flops each  At ``scan_out``
 
 The scan flops (``SDFH``) have only a QN output, so every stage inverts, and a chain
 returns a bit inverted when its length is odd. The shift test flushed a random pattern
-through all eight chains of the final netlist of release 1.6 with these lengths and
+through all eight chains of the final netlist of release 1.7 with these lengths and
 polarities. The four flops of the reset synchronizers are not in any chain.
 
 Estimates from the SRAM models
@@ -289,7 +295,7 @@ which the flow uses at every corner. Their arcs carry another 10% of derate each
 That covers the setup and hold margin of every path that starts or ends at a bank, and
 the arrival at the SRAM clock pins, which are among the latest sinks above. Sign-off
 adds 4 mW for each window bank and 2 mW for each list to the simulated power. The
-84.1 mW of macro power (runs P6, P7, R1, R2, R3, R5, R6 and R7), and the power and IR drop figures above, are
+84.1 mW of macro power (runs P6, P7, R1, R2, R3, R5, R6, R7 and R8), and the power and IR drop figures above, are
 therefore estimates too.
 
 Automotive changes by script
@@ -316,7 +322,7 @@ Automotive changes by script
        clock paths.
      - Our ``sdc_readback`` check reads the constraints sign-off read in every mode and
        corner and requires 1.09, 90 ps and 60 ps (all nine pass in runs P6, P7, R1, R2,
-       R3, R5, R6 and R7). Since R6 it also requires that shift and capture time hold
+       R3, R5, R6, R7 and R8). Since R6 it also requires that shift and capture time hold
        between the two clocks.
        These are tighter than the kit, which has no derate and allows 320 ps. No check
        reads back the early, net or SRAM derates.
@@ -326,7 +332,7 @@ Automotive changes by script
        access. ``flow/cts.tcl`` builds the tree on M4 to M7 estimates, and the rule
        takes effect at global route. No collateral changes.
      - Our ``trunk_layers`` check measures the trunk nets by layer, not the legs and
-       upper tree levels. R2, R4, R5, R6 and R7 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
+       upper tree levels. R2, R4, R5, R6, R7 and R8 pass it with 0.00 um outside M6 and M7, R3 fails it with 55.47 um on M4 and
        13.70 um on M3 (R1 failed it with
        1.28 um on M5, run P6 with 1.92 um on M5, run P7 with 3.22 um on M4 and 3.32 um
        on M5).
@@ -341,28 +347,30 @@ Automotive changes by script
    * - ``flow/groute.tcl``, trunk guides kept from the first route
      - The second global route, around the M5 blockage, can take trunk guides off M6
        and M7 where those layers are full. The stage keeps the first route's trunk
-       guides, stops if they leave M6-M7 outside pin access, and writes them back at
-       the end. No collateral changes; the stage's timing estimate still follows the
+       guides and writes them back at the end. Where the first route puts a trunk
+       guide below M6 outside pin access, the stage blocks that layer there and routes
+       again, and it stops if a guide is still off M6-M7 after three attempts. No collateral changes; the stage's timing estimate still follows the
        second route of those nets.
      - The stage's log lists the guides that the second route took off M6-M7 (14 in R3,
-       R4 and R5, 3 in R6, 4 in R7) and the nets written back. ``trunk_layers`` in guide mode: 71.8 um off
+       R4 and R5, 3 in R6, 4 in R7, 9 in R8) and the nets written back. In R8 the first
+       route put one leg below M6, the second attempt another, and the third none. ``trunk_layers`` in guide mode: 71.8 um off
        M6-M7 in R3's ``7_groute.odb``, 0.00 um in R4's and R5's.
    * - ``flow/trunk.tcl``, trunk stage after the post-route stage
      - Routes a trunk net again wherever its wire runs below M6 with an end outside
        1.5 um of its own pins, with that layer blocked over the segment. The openings
        of the M5 blockage around trunk pins let the router jog a neighbouring leg
        there.
-     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, R6 and R7:
+     - R4 and R5: one 0.13 um M5 jog of ``clk_trunk_6_out`` found and routed again, R6, R7 and R8:
        none found, 0
        router violations, ``trunk_layers`` passes.
 
 Open
 ----
 
-Release 1.6 (R7) is signed off. What remains:
+Release 1.7 (R8) is signed off. What remains:
 
-- Hold is +4.5 ps at FF (R7), the smallest margin of the block, and the worst data
-  transition is 88.6 ps against 90 ps.
+- Hold is +8.7 ps at FF (R8), the smallest margin of the block, and the worst data
+  transition is 80.3 ps against 90 ps.
 - Sign-off counts mutant 93 as a survivor. It changes no behaviour at the ports, and
   the whitebox test in ``tests/whitebox`` catches it.
 - No bench run takes a snapshot copy again after a register reset, because at 800 and

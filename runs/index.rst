@@ -136,6 +136,24 @@ DRC counts the markers of the 89 windows that sign-off draws.
      - 0
      - 94,187
      - 12,847 um2
+   * - Release 1.7, first build
+     - global route, stopped; after the fix, GDS, views and full sign-off
+     - +207.1 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 94,884
+     - 12,902 um2
+   * - Release 1.7
+     - GDS, views and full sign-off
+     - +207.1 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0
+     - 94,884
+     - 12,902 um2
 
 P1 is the first synthesis of the full RTL and sets the outline (record below). P2 is the
 first placement at 800 MHz on the same RTL, with the synthesis settings of the
@@ -157,10 +175,13 @@ RTL so that the first 16x16 CU of a CTU meets 350 cycles, times and repairs hold
 between the clocks in the test modes, and adds cell swaps after the post-route repair;
 its sign-off misses the IR drop limit on ``VDD`` (record below). Release 1.6 is release
 1.5 laid out again from the supply grid stage, with a strap at every rail end that lay
-more than 5.4 um from a strap of its net (record below). ``final.png`` and
-``congestion.png`` are the pictures of the release 1.6 run, and ``signoff.csv`` holds
-the main figures of release 1.6 as ``signoff run --record`` wrote them, for the record
-check of later runs.
+more than 5.4 um from a strap of its net (record below). Release 1.7 changes the RTL
+of the candidate unit so that sets without a CU cost no cycles; its first build stopped
+at global route on a trunk leg below M6 and was continued after the stage's fix, and the
+release is one ``make signoff`` run from a clean clone (record below). ``final.png``
+and ``congestion.png`` are the pictures of the release 1.7 run, and ``signoff.csv``
+holds the main figures of release 1.7 as ``signoff run --record`` wrote them, for the
+record check of later runs.
 DRC counts up to release 1.1 include the markers of the memories' streamed abstracts.
 
 .. toctree::
@@ -178,3 +199,4 @@ DRC counts up to release 1.1 include the markers of the memories' streamed abstr
    r5_release
    r6_release
    r7_release
+   r8_release
